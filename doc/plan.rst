@@ -1,0 +1,281 @@
+Sepik-SMG specification
+=======================
+
+Sepik-SMG builds the system matrix for joint detection in one eight-antenna
+TD-SCDMA cell. For every carrier-slot it convolves each active code with its
+window of the channel estimate, whitens the combined responses across antennas
+with the interference covariance factor, and accumulates the lag-0 and lag-1
+blocks of the band Gram matrix. It is one flat block, ``sepik_smg``, in IHP
+SG13G2, clocked at 153.6 MHz (6.51 ns), with 24 SRAM macros. The ports and
+registers are in :doc:`interface`.
+
+Data flow
+---------
+
+A carrier-slot passes three phases that overlap, one carrier-slot in each:
+
+1. **Load.** The 265 beats of the estimate bus go to the factor register bank
+   and to the estimate buffers.
+2. **Front end.** Each lane takes its codes one at a time. The convolver forms
+   the 31-chip combined response of the code on every antenna, and the whitening
+   solver whitens it across antennas, chip by chip. The whitened responses are
+   written to the write half of the response store.
+3. **Gram.** Each lane takes its codes from a fixed table and accumulates the
+   lag-0 and lag-1 Gram entries from the read half of the store. The response
+   reader streams the same half out on the response bus.
+
+The estimate buffers, the factor registers and the response store are double
+buffered, so the three phases run side by side. When all three have finished,
+the sequencer swaps the halves and starts the next round. The slot period is
+therefore the longest phase plus a small overhead.
+
+Lanes
+^^^^^
+
+``LANES`` (2 to 5, default 4) sets the number of lanes. Lane i runs the front end
+for codes k with k mod LANES = i, in rising order. Its Gram list is the table
+below, taken in order; a code that is not present (k >= K) is skipped.
+
+====== ============================================================
+LANES  Gram lists (lane 0 first)
+====== ============================================================
+2      {0,15,1,14,2,13,3,12} {4,11,5,10,6,9,7,8}
+3      {14,15,12,10} {13,11,8,9,2} {0,1,3,4,5,6,7}
+4      {0,15,1,14} {2,13,3,12} {4,11,5,10} {6,9,7,8}
+5      {14,10,0} {15,8,2} {12,13,1} {11,9,6} {3,4,5,7}
+====== ============================================================
+
+Arithmetic
+----------
+
+Definitions used below, for an integer x and k > 0:
+
+- rnd(x, k) = floor((x + 2^(k-1)) / 2^k), rounding half up;
+- sat_N(x) clamps x to the N-bit two's-complement range;
+- a complex operation acts on the real and imaginary parts with exact integer
+  arithmetic.
+
+Convolver
+^^^^^^^^^
+
+Code k has chips c[m], m = 0 to 15, with c = j^v for the chip value v (0: +1,
+1: +j, 2: -1, 3: -j), and window offset w. For antenna a and chip n = 0 to 30:
+
+    b_a[n] = sum over j of c[n-j] h_a[(w + j) mod 128], for max(0, n-15) <= j <= min(15, n)
+
+Multiplying by +j maps (re, im) to (-im, re), and by -j to (im, -re). The sum
+is exact (21 bits). The solver takes
+
+    bs_a[n] = sat_16(rnd(b_a[n], 4)).
+
+Whitening solver
+^^^^^^^^^^^^^^^^
+
+For each chip n, with the factor elements L_ij (14-bit complex) and r_i
+(14-bit unsigned), for i = 0 to 7 in order:
+
+    acc_i = bs_i * 2^8 - sum over j < i of L_ij y_j          (exact, 30 bits)
+    s_i   = sat_18(rnd(acc_i, 8))
+    y_i   = sat_12(rnd(r_i * s_i, 17))
+
+r_i = 8192 is a gain of 1/16, which maps the 16-bit input scale onto the 12-bit
+output. The y_j in the sum are the rounded 12-bit values, the same that go to
+the store. A solved y_j must reach the multiplier inputs again at most eight
+cycles after it leaves the multiplier inputs as a factor of its own last term,
+so the solver interleaves several chips.
+
+Gram accumulator
+^^^^^^^^^^^^^^^^
+
+For codes k and l, antenna a and chips n:
+
+    p      = conj(y_k,a[n]) y_l,a[n']              (exact, 25 bits)
+    p'     = floor(p / 16)                         (each part)
+    acc    = sum of p' over the terms of the entry  (29 bits)
+    entry  = sat_20(rnd(acc, 8))
+
+T0[k,l] sums over all a and n = 0 to 30 with n' = n, for l <= k. T1[k,l] sums
+over all a and n = 16 to 30 with n' = n - 16, for every l present.
+
+Memories
+--------
+
+============================== ======================= ===== ======================================
+memory                         macro                   count organization
+============================== ======================= ===== ======================================
+estimate buffer, antenna a     RM_IHPSG13_2P_256x32    8     word {h, tap} holds tap (I 15:0, Q
+                               _c2_bm_bist                   31:16) of the carrier-slot in half h
+response store, antenna a,     RM_IHPSG13_1P_256x48    16    word {p[2:0], n[4:0]} holds codes 2p
+half h                         _c2_bm_bist                   (bits 23:0) and 2p+1 (47:24) at chip n
+============================== ======================= ===== ======================================
+
+Access schedule
+^^^^^^^^^^^^^^^
+
+Access to the estimate buffers and the response store is divided in time, not
+arbitrated. A free-running count ``phase`` (0 to 7, cleared by reset) steps
+every cycle. In a cycle with count t, lane i owns antenna (t + i) mod 8: port A
+and port B of that estimate buffer, and that antenna's macro in each store half.
+The response reader owns antenna (t + LANES) mod 8 of the read half. The
+estimate write queue of antenna a may write port A only in cycles where no lane
+owns it, that is (a - t) mod 8 >= LANES. So no macro port ever gets two
+requests, and the phases take the same time whatever the traffic.
+
+A requester presents its request in the cycle it owns the antenna. The memory
+unit registers it at the end of that cycle, the macro is clocked at the end of
+the next, the capture register beside the macro takes the read data one cycle
+later, and the requester gets that register's value, through the rotation
+multiplexer, in the third cycle after its request (``READ_LATENCY`` = 3).
+
+Units
+-----
+
+One module per file in rtl/. ``clk`` is the core clock; every unit below runs on
+it unless noted. Signals named ``*_flat`` are arrays packed element 0 lowest.
+
+======================= =================================================================
+module                  content
+======================= =================================================================
+sepik_smg               the block: units, clock gates, reset synchronizers, scan ports
+smg_pkg                 sizes, formats, Gram tables
+smg_est_in              estimate pin registers and skid buffer, beat count, factor
+                        capture, eight estimate write queues
+smg_est_buffer          eight estimate macros with their port and capture registers,
+                        rotation multiplexers, BIST comparators
+smg_sram_2p             wrapper of one RM_IHPSG13_2P_256x32_c2_bm_bist
+smg_factor_bank         two factor register banks
+smg_code_bank           two code banks, timeslot parity and bank binding, busy rules
+smg_seq                 phase records, swap, starts and dones, in-flight state
+smg_lane                one lane: front end and Gram unit with their clock gates
+smg_front_end           code loop of the front end, store write buffer
+smg_convolver           combined response of one code, two taps a cycle
+smg_whitener            forward substitution with one complex multiply-accumulate and one
+                        complex-by-real scaler
+smg_gram                Gram unit: two complex MACs, 32 entries, block drain
+smg_store               sixteen store macros with port and capture registers, rotation
+                        multiplexers, BIST comparators
+smg_sram_1p             wrapper of one RM_IHPSG13_1P_256x48_c2_bm_bist
+smg_resp_reader         reads the read half in groups of eight words, packs three beats
+smg_gram_out            takes blocks from the lanes, Gram pin registers and skid buffer
+smg_resp_out            response pin registers and skid buffer
+smg_reg_port            register port front end on reg_clk, four-phase handshake
+smg_reg_file            register decode in the clk domain, CONTROL, STATUS, FLAGS
+smg_bist                March C- engine
+smg_sync2               two-flop synchronizer
+smg_reset_sync          reset synchronizer with test-mode bypass
+smg_clock_gate          kit clock gate with test enable
+======================= =================================================================
+
+Unit boundaries
+^^^^^^^^^^^^^^^
+
+The boundaries below are fixed; the inside of each unit is free.
+
+**phase.** ``phase[2:0]`` comes from ``smg_seq`` to every requester and to both
+memory units.
+
+**Estimate buffer reads (per lane i).** Lane i drives ``est_rd_en``,
+``est_rd_addr_a[7:0]`` and ``est_rd_addr_b[7:0]`` in a cycle with count t for
+antenna (t + i) mod 8, and receives ``est_rd_data_a[31:0]`` and
+``est_rd_data_b[31:0]`` three cycles later. Port B is read only with port A.
+The address is {half, tap}.
+
+**Estimate buffer writes.** ``smg_est_in`` drives, per antenna a,
+``est_wr_en[a]``, ``est_wr_addr[a][7:0]``, ``est_wr_data[a][31:0]``, only in
+cycles where no lane owns a.
+
+**Store writes (per lane i).** ``st_wr_en``, ``st_wr_addr[7:0]``,
+``st_wr_upper`` (1 for code 2p+1), ``st_wr_data[23:0]`` (Q 23:12, I 11:0), for
+antenna (t + i) mod 8 of the write half. ``smg_store`` takes ``write_half`` from
+the sequencer; the read half is the other one.
+
+**Store reads.** Lane i: ``st_rd_en``, ``st_rd_addr[7:0]``, data
+``st_rd_data[47:0]`` three cycles later, antenna (t + i) mod 8 of the read half.
+Reader: the same with antenna (t + LANES) mod 8.
+
+**Front end control (per lane).** ``fe_start`` (one-cycle pulse), ``fe_count``
+(K, 5 bits), ``code_chips_flat[16*32-1:0]``, ``code_window_flat[16*7-1:0]``,
+``factor_l_flat[28*28-1:0]`` (element e: real 13:0, imaginary 27:14),
+``factor_r_flat[8*14-1:0]``, ``est_half``; out ``fe_done`` (level, high from
+the last store write of the lane's last code until the next ``fe_start``; high
+after reset and ``clear``).
+
+**Gram control (per lane).** ``gram_start`` (pulse), ``gram_count`` (K); out
+``gram_done`` (level, as ``fe_done``). Block stream to ``smg_gram_out``:
+``blk_valid``, ``blk_data[127:0]`` (a whole Gram beat with its tags),
+``blk_end`` (last beat of the block), in ``blk_ready``. A lane keeps
+``blk_valid`` until taken and sends the beats of one block back to back.
+
+**Reader control.** ``resp_start``, ``resp_count``; out ``resp_done``. Beats go
+to ``smg_resp_out`` as ``rd_valid``, ``rd_data[127:0]``, ``rd_last``, in
+``rd_ready``.
+
+**Gram output.** ``smg_gram_out`` takes ``gram_count`` at ``gram_start``, sets
+``gram_last`` on the last beat of the K-th block, and raises ``out_done`` once
+that beat has left the block.
+
+**Loads.** ``smg_est_in`` raises ``load_begin`` with ``load_tag`` when it takes
+beat 0, and ``load_done`` when all 265 beats are written. It takes
+``load_half`` (estimate half) and ``load_factor_bank`` from the sequencer, and
+``load_allow`` (a load may start) and ``hold`` (BIST).
+
+**Factor bank.** Write port ``fb_wr_en``, ``fb_wr_bank``, ``fb_wr_beat[3:0]``
+(0 to 8), ``fb_wr_data[127:0]`` from ``smg_est_in``; read select ``fb_rd_bank``
+from the sequencer; out the selected bank as ``factor_l_flat`` and
+``factor_r_flat``.
+
+**Code bank.** Register writes and reads from ``smg_reg_file`` (``cb_wr_en``,
+``cb_addr[7:0]``, ``cb_wdata[31:0]``, out ``cb_rdata[31:0]``, ``cb_refused``,
+``cb_count_error``, ``cb_commit``, ``cb_commit_refused``); ``slot_strobe``;
+``load_begin`` and ``load_tag`` from the estimate input, out ``load_bank``; the
+in-flight use of each bank, ``bank_in_use[1:0]``, from the sequencer; selects
+``fe_bank`` and ``gram_bank`` from the sequencer, out the front end's chips,
+windows and count and the Gram count; out STATUS bits PARITY, CURRENT, PENDING,
+BUSY0, BUSY1 and the flag event ``tag_error``.
+
+**Sequencer.** Holds a record for each phase (valid, code bank, estimate half,
+factor bank, store half). It swaps when every running phase is done and the
+load is either complete or not begun, and at least one phase holds a
+carrier-slot. It clears all records on ``clear`` from the BIST engine.
+
+**BIST.** ``smg_bist`` takes ``bist_start`` from the register file and
+``idle`` (no carrier-slot in flight) from the sequencer, and answers with
+``bist_accepted`` or ``bist_refused``. It drives the broadcast test bus to both
+memory units: ``bist_en``, ``bist_block`` (functional enables held low, from one
+cycle before ``bist_en`` rises to one cycle after it falls), ``bist_men``,
+``bist_wen``, ``bist_ren``, ``bist_port_b`` (estimate buffers read through port
+B), ``bist_addr[7:0]``, ``bist_data`` (the background bit, copied to every data
+and mask bit), ``bist_compare`` and ``bist_expect`` (aligned with the capture
+register of a BIST read), ``bist_clear_fail``. The memory units return sticky
+``bist_fail`` bits, store macros 0 to 15 as 8h + a and estimate buffers 16 to
+23. The engine raises ``hold`` from acceptance to the end of ``clear``.
+
+**Clock gate.** ``smg_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``, and holds one sg13g2_slgcp_1.
+
+**Synchronizers.** ``smg_sync2`` has ``clk``, ``rst_n``, ``d`` and ``q``.
+``smg_reset_sync`` has ``clk``, ``rst_n_in``, ``test_mode`` and ``rst_n_out``.
+
+Register port crossing
+----------------------
+
+``smg_reg_port`` (on ``reg_clk``) captures the request fields into holding
+registers when it accepts a request, and raises a request level to the core. It
+accepts a request only while its synchronized copy of the core's acknowledge is
+low. The core (``smg_reg_file``) synchronizes the request level, takes the
+fields when it first sees the level high, acts, loads its read-data register and
+raises its acknowledge level. ``smg_reg_port`` raises ``reg_ack`` when it sees
+the acknowledge high and the synchronized core reset is not asserted. It drops
+the request level when ``reg_req`` falls, and drops ``reg_ack`` when it sees the
+core's acknowledge low. The core drops its acknowledge when it sees the request
+level low.
+
+``rst_n`` reaches the register side only through a two-flop synchronizer on
+``reg_clk``, so ``reg_ack`` changes only on ``reg_clk``. ``reg_rst_n`` clears
+the request level, ``reg_ack`` and the state of the handshake, not the holding
+registers. The core's read-data register has no reset.
+
+The fields are stable for at least two ``reg_clk`` cycles before the core can
+see the request level, and the core samples them within three ``clk`` cycles of
+the level, so they need no synchronizer as long as the ``clk`` period is under
+half the ``reg_clk`` period.
