@@ -275,7 +275,131 @@ level low.
 the request level, ``reg_ack`` and the state of the handshake, not the holding
 registers. The core's read-data register has no reset.
 
-The fields are stable for at least two ``reg_clk`` cycles before the core can
-see the request level, and the core samples them within three ``clk`` cycles of
-the level, so they need no synchronizer as long as the ``clk`` period is under
-half the ``reg_clk`` period.
+The holding registers are loaded on the same ``reg_clk`` edge that raises the
+request level, and change again only after the core's acknowledge has been seen
+low. The core samples them within three ``clk`` cycles of the level, so they
+need no synchronizer of their own. The one case that could change them early is
+a ``reg_rst_n`` pulse that cuts a request still crossing: the register side then
+waits at least one ``reg_clk`` cycle in reset and one more to accept a new
+request, which is more than three ``clk`` cycles as long as the ``clk`` period
+is under two thirds of the ``reg_clk`` period (6.51 ns against 25 ns).
+
+Sequencer
+---------
+
+The sequencer keeps one record for each phase: whether it holds a carrier-slot,
+and that carrier-slot's code bank, estimate half, factor bank and store half.
+The load record fills when the estimate input takes beat 0. The sequencer swaps
+the records when every running phase is done, the load is complete or has not
+begun, and at least one phase holds a carrier-slot:
+
+- the Gram record takes the front end's, and its store half becomes the read
+  half;
+- the front-end record takes the load's, if the load was complete;
+- the load record is emptied, and the estimate half and factor bank that the
+  front end left become free for the next load.
+
+At a swap it pulses ``fe_start`` to every lane when the new front-end record is
+full, and ``gram_start`` and ``resp_start`` when the new Gram record is full. A
+phase is done when every lane's ``fe_done`` (or ``gram_done``), the reader's
+``resp_done`` and both output units' last beats have been taken. The Gram phase
+is the longest, so the slot period is the longest Gram list plus the drain of
+the last block and a few cycles of swap.
+
+Memory BIST
+-----------
+
+One engine in the ``clk`` domain drives a broadcast test bus to both memory
+units. Each macro wrapper registers the bus like a functional request and
+compares the capture register with the expected background, so one comparator
+and one sticky fail flop serve each macro. The engine runs the March C- of
+:doc:`interface` over 256 addresses with solid backgrounds, then reads every
+estimate-buffer word through port B: 10 x 256 + 256 = 2,816 accesses, plus the
+pipeline and the enable spacing, under 3,000 cycles.
+
+The engine holds the functional enables low from one cycle before ``BIST_EN``
+rises to one cycle after it falls, as the macro datasheet asks. At the end it
+pulses ``clear``, which empties every phase record and returns the estimate
+input to beat 0.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks everything but the register-port front end. Each lane's front
+end and Gram unit, the response reader and the BIST engine run behind their own
+clock gate (sg13g2_slgcp_1 in ``smg_clock_gate``), enabled by the unit's start,
+``clear`` and busy signals and forced open by ``test_mode``. The macros are
+enabled only on an access.
+
+``reg_clk`` clocks only ``smg_reg_port``. These signals cross between the
+domains, each through ``smg_sync2``:
+
+=================================== =========== ==================================
+signal                              direction   scheme
+=================================== =========== ==================================
+request level                       reg to core synchronizer
+acknowledge level                   core to reg synchronizer
+core reset state                    core to reg synchronizer
+request fields (write, address,     reg to core held data, qualified by the
+data)                                           synchronized request level
+read data                           core to reg held data, qualified by the
+                                                synchronized acknowledge level
+=================================== =========== ==================================
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+``smg_reset_sync`` in their own domains. In ``test_mode`` the synchronizers pass
+the raw reset, so scan can control every flop's reset.
+
+Modes: ``func`` runs both clocks at full rate with ``test_mode`` and ``scan_en``
+low; ``shift`` runs both clocks at 40 ns with both high; ``bist`` is ``func``
+with the BIST engine driving the macros. Every mode is timed at the slow and
+fast corners with 5% OCV.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after the floorplan and stitched by
+placement after the first global placement, into 16 chains: 15 on ``clk`` and
+one on ``reg_clk``, balanced, none ending on a synchronizer's first stage.
+``scan_en`` is buffered as a tree. The RTL carries the scan ports, with
+``scan_out`` tied low until stitching.
+
+Budgets
+-------
+
+Cycles
+^^^^^^
+
+The Gram work of code k with K codes is 8 (31 (floor(k/2) + 1) + 15 ceil(K/2))
+cycles, 33,216 lane-cycles over 16 codes. The front end takes 1,088 cycles per
+code, 8 times the sum over the 31 chips of ceil(J(n)/2). Longest lane at 16
+codes, from the model's budget table:
+
+====== ================ =========== ================ ==============
+LANES  longest Gram     front end   bound 36,000 /   margin for
+       lane (cycles)    (cycles)    LANES            overhead
+====== ================ =========== ================ ==============
+2      16,608           8,704       18,000           1,392
+3      11,184           6,528       12,000           816
+4      8,304            4,352       9,000            696
+5      6,816            4,352       7,200            384
+====== ================ =========== ================ ==============
+
+The overhead per slot is the drain of each lane's last block (at most 11 beats),
+the read latency and the swap, a few tens of cycles. The load takes 265 beats;
+at five lanes each estimate buffer is free three cycles in eight, so its 128
+writes take at most 342 cycles, far inside the Gram phase. At four lanes ten
+carriers need about 10 x 8,400 = 84,000 of the timeslot's 103,680 cycles.
+
+SRAM timing
+^^^^^^^^^^^
+
+At the slow corner the macros' clock-to-output is about 5.3 ns (5.6 ns with
+the 5% derate). With 0.2 ns of uncertainty and the capture flop's setup, about
+0.4 ns is left for the wire and skew, so the read data goes straight into a
+capture register beside the macro and the rotation multiplexers follow it. The
+macro inputs need long hold (up to 1.08 ns on data and mask at slow). Each
+macro's clock is therefore planned about 0.3 ns ahead of its port registers,
+within the 0.6 ns skew limit, with delay cells where hold still fails. These
+figures come from the kit's Liberty views, which are typical-process models of
+the macros; the resulting margins are estimates until the routed sign-off.

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. A second review of the plan
+added cases S1 to S6. Each row gives the failing case, its severity, the fix
+taken into the specification, and the test or run that covers it. "Not built
+yet" marks a cover that belongs to a later stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one active code table, a strobe in mid-Gram switches a carrier-slot
+       from 16 to 6 codes, entries are lost and the response reader never
+       reaches its end count. A strobe during a host update gives a mixed table.
+     - serious
+     - Two code banks; the host writes the free bank and commits; the strobe
+       binds it; every carrier-slot carries its bank.
+     - bench run ``test=banks``
+   * - R2
+     - An estimate beat writes four buffers in one cycle while lanes own some
+       of them, so either a tap is lost or ``est_ready`` never rises.
+     - serious
+     - A write queue per estimate buffer that writes port A only in cycles no
+       lane owns; ``est_ready`` from queue space.
+     - ``test=virus`` at full input rate; the memory units' assertion that no
+       port gets two requests
+   * - R3
+     - Pairing codes (k, 15-k) gives 12,456 Gram cycles at three lanes, over
+       the 12,000 bound.
+     - minor
+     - A fixed Gram table per lane count (longest lane 11,184 cycles at three
+       lanes, 6,816 at five).
+     - the model's budget table; ``slot_cycles`` of ``test=virus``
+   * - R4
+     - For even k the second MAC forms T0[k,k+1], above the diagonal: 144
+       lag-0 entries instead of 136.
+     - minor
+     - That product is neither accumulated nor sent.
+     - every bench run compares entry counts and values (392 at 16 codes)
+   * - R5
+     - The access schedule lets only some macros work in each cycle, so the
+       virus cannot access every macro each cycle.
+     - minor
+     - The virus is the function's maximum; the IR report adds the drop under
+       BIST activity, which accesses every macro each cycle.
+     - sign-off power and IR on the virus run; own IR figure under BIST (not
+       built yet)
+   * - R6
+     - BIST started in mid-traffic rewrites all macros while three carrier-slots
+       are in flight.
+     - serious
+     - BIST starts only with nothing in flight, else it is refused and
+       flagged; functional enables low around BIST_EN changes; state cleared
+       after the test.
+     - ``test=bist``; BIST on the final netlist (not built yet)
+   * - R7
+     - A separate, later BIST clock misses the capture register by about
+       0.05 ns while timing and simulation pass.
+     - serious
+     - BIST clock pins on the net of the functional clock pins.
+     - the floorplan check script; bist-mode timing
+   * - R8
+     - A reset of one side alone completes an access: ``reg_ack`` with data 0
+       during a core reset, or the core acting on fields just cleared.
+     - serious
+     - Fields never reset by ``reg_rst_n`` and taken when the core first sees
+       the request; acknowledge gated by the synchronized core reset.
+     - ``test=core_reset`` and ``test=reg_reset``
+   * - R9
+     - The first-cut core holds only 1.57 mm2 of cells at 62%, while the flops
+       alone take 1.38 mm2.
+     - serious
+     - Outline derived from the first synthesis, (cells + 1.904 mm2) / 0.62
+       plus margin; state cut before lanes if the die passes 7 mm2.
+     - first synthesis counts in runs/; the die area goal
+   * - R10
+     - The SRAM read leaves about 0.4 ns after a 5.6 ns clock-to-output, and
+       data inputs need 1.08 ns of hold at slow.
+     - serious
+     - Capture registers at the macro pins, macros clocked about 0.3 ns
+       ahead, delay cells where hold still fails.
+     - placed and routed timing in every mode (routing not built yet)
+   * - R11
+     - Five feed points and a plain mesh give 1.72% of drop at 21% of Metal5
+       per rail, over the 1.6% limit.
+     - serious
+     - A designed grid: wide TopMetal1 straps and bars from each feed point,
+       Metal5 for cell rails and macro pins.
+     - vectorless IR at the floorplan; sign-off IR on the virus run
+   * - R12
+     - Factor banks, code banks, port registers and skid buffers alone pass
+       the 4,000 shared flops planned.
+     - serious
+     - 6,000 shared flops budgeted; accumulators sized to the 20-bit rounding.
+     - flop count per unit in the first synthesis
+   * - R13
+     - The estimate cluster ran past the west third of the south edge, under
+       the clock and the first Gram bits.
+     - minor
+     - Estimate rows moved south and split around a central street.
+     - the floorplan check script; the placed congestion map
+   * - S1
+     - The last carriers of timeslot T load after the strobe of T+1 and would
+       take T+1's codes.
+     - serious
+     - Each carrier-slot carries its timeslot parity (``est_slot``) and takes
+       the bank bound to it; the bank of the previous timeslot stays busy until
+       the new timeslot's first carrier-slot starts and its own carrier-slots
+       have left.
+     - ``test=banks``
+   * - S2
+     - A committed bank waiting for its strobe, or the current bank while the
+       pipeline is idle, could still be written.
+     - serious
+     - Writes to the current bank and to a pending committed bank are refused
+       and flagged.
+     - ``test=banks``
+   * - S3
+     - Estimates offered during BIST were taken and then lost.
+     - serious
+     - ``est_ready`` is low from the accepted BIST start until the clear
+       after it; a beat already taken counts as in flight, so BIST is refused.
+     - ``test=bist``
+   * - S4
+     - BIST accesses every macro each cycle, about three times the virus's
+       macro rate, and the IR limit applied only to the virus.
+     - serious
+     - The 1.6% limit at 1.0 times is a pass limit under BIST activity too,
+       and the grid is designed for it.
+     - own IR check under BIST activity (not built yet)
+   * - S5
+     - The front ends finish in about half of the slot period, so activity
+       averaged over the virus run understates the overlap.
+     - serious
+     - Sign-off power and IR take activity only over a window in which every
+       lane runs both phases; throughput is measured over whole slots.
+     - the ``[power]`` window of the sign-off configuration and the
+       ``overlap_*`` figures of ``test=virus``
+   * - S6
+     - An asynchronously cleared acknowledge changes ``reg_ack`` inside the
+       host's sampling window during a core reset.
+     - serious
+     - The core reset reaches the register side only through a synchronizer
+       on ``reg_clk``, so ``reg_ack`` changes only on ``reg_clk``; the core's
+       read-data register has no reset.
+     - ``test=core_reset``
