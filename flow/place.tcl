@@ -1,0 +1,83 @@
+source flow/read_design.tcl
+read_db $::env(FLOW_DIR)/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SETRC_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+# Chains are stitched by location from the global placement. scan_out ports
+# leave the tie cells that held them low before stitching.
+set flow_dir $::env(FLOW_DIR)
+write_def $flow_dir/global.def
+puts [exec python3 flow/scan.py $flow_dir/global.def $flow_dir/scan_chains.tcl]
+source $flow_dir/scan_chains.tcl
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    }
+    return [$iterm getNet]
+}
+
+set block [ord::get_db_block]
+foreach chain $scan_chains {
+    lassign $chain index flops
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+        [$block findBTerm "scan_in\[$index\]"] connect $previous
+    }
+    foreach name $flops {
+        set inst [$block findInst $name]
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+    }
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+    }
+}
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+# Setup at the slow corner. Hold waits for the clock tree, since ideal
+# clocks say little about it.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+check_placement
+
+# RESULTS
+set reports $flow_dir/reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.txt
+report_tns -digits 3 > $reports/place_summary.txt
+report_wns -digits 3 >> $reports/place_summary.txt
+report_worst_slack -min -digits 3 >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+write_db $flow_dir/placed.odb
+write_def $flow_dir/placed.def
+
+# CONGESTION
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
