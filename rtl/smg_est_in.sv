@@ -140,15 +140,13 @@ module smg_est_in #(
 
   // BEAT PROCESSING
   logic [8:0] beat_index;
-  logic [8:0] tap_index;
   logic       factor_beat;
   logic       group;
   logic [3:0] queue_space;    // space in the four queues of the group
   logic       processed_all;  // every beat has left the skid buffer
 
   assign factor_beat = beat_index < 9'(FACTOR_BEATS);
-  assign tap_index = beat_index - 9'(FACTOR_BEATS);
-  assign group = tap_index[0];
+  assign group = ~beat_index[0];   // tap beats start at beat 9 with group 0
   assign pop = head_valid & (factor_beat | (&queue_space));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,11 +173,11 @@ module smg_est_in #(
     localparam int ELEMENT = antenna % 4;
     localparam logic GROUP = 1'(antenna / 4);
 
-    logic [6:0]  entry_tap [QUEUE_DEPTH];
     logic [31:0] entry_data [QUEUE_DEPTH];
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
     logic [2:0]  fill;
+    logic [6:0]  drain_tap;   // taps of an antenna arrive and leave in order
     logic        push;
     logic        drain;
     logic [2:0]  owner;
@@ -193,16 +191,19 @@ module smg_est_in #(
         write_pointer <= 2'd0;
         read_pointer <= 2'd0;
         fill <= 3'd0;
+        drain_tap <= 7'd0;
       end else if (clear) begin
         write_pointer <= 2'd0;
         read_pointer <= 2'd0;
         fill <= 3'd0;
+        drain_tap <= 7'd0;
       end else begin
         if (push) begin
           write_pointer <= write_pointer + 2'd1;
         end
         if (drain) begin
           read_pointer <= read_pointer + 2'd1;
+          drain_tap <= drain_tap + 7'd1;
         end
         fill <= fill + 3'(push) - 3'(drain);
       end
@@ -210,13 +211,12 @@ module smg_est_in #(
 
     always_ff @(posedge clk) begin
       if (push) begin
-        entry_tap[write_pointer] <= tap_index[7:1];
         entry_data[write_pointer] <= head_data[32*ELEMENT +: 32];
       end
     end
 
     assign est_wr_en[antenna] = drain;
-    assign est_wr_addr[8*antenna +: 8] = {load_half, entry_tap[read_pointer]};
+    assign est_wr_addr[8*antenna +: 8] = {load_half, drain_tap};
     assign est_wr_data[32*antenna +: 32] = entry_data[read_pointer];
     assign queue_empty[antenna] = fill == 3'd0;
     assign queue_full[antenna] = fill == 3'(QUEUE_DEPTH);

@@ -61,9 +61,7 @@ module smg_reg_port (
     end
   end
 
-  // reg_ack and reg_rdata are cleared on a reg_clk edge, not at the reset
-  // itself, so the host never sees them move between its clock edges.
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
     end else if (grant) begin
@@ -84,7 +82,7 @@ module smg_reg_port (
   end
 
   // READ DATA
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
     end else if (grant) begin
