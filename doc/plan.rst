@@ -91,11 +91,13 @@ For codes k and l, antenna a and chips n:
 
     p      = conj(y_k,a[n]) y_l,a[n']              (exact, 25 bits)
     p'     = floor(p / 16)                         (each part)
-    acc    = sum of p' over the terms of the entry  (29 bits)
-    entry  = sat_20(rnd(acc, 8))
+    acc    = sum of p' over the terms of the entry  (28 bits)
+    entry  = rnd(acc, 8)                           (20 bits)
 
 T0[k,l] sums over all a and n = 0 to 30 with n' = n, for l <= k. T1[k,l] sums
-over all a and n = 16 to 30 with n' = n - 16, for every l present.
+over all a and n = 16 to 30 with n' = n - 16, for every l present. An entry has
+at most 248 terms of at most 2^19, so acc stays within 28 bits and the rounded
+entry within 507,904, inside 20 bits: no saturation is needed.
 
 Memories
 --------
@@ -245,7 +247,7 @@ memory units: ``bist_en``, ``bist_block`` (functional enables held low, from one
 cycle before ``bist_en`` rises to one cycle after it falls), ``bist_men``,
 ``bist_wen``, ``bist_ren``, ``bist_port_b`` (estimate buffers read through port
 B), ``bist_addr[7:0]``, ``bist_data`` (the background bit, copied to every data
-and mask bit), ``bist_compare`` and ``bist_expect`` (aligned with the capture
+bit; BIST writes enable every bit), ``bist_compare`` and ``bist_expect`` (aligned with the capture
 register of a BIST read), ``bist_clear_fail``. The memory units return sticky
 ``bist_fail`` bits, store macros 0 to 15 as 8h + a and estimate buffers 16 to
 23. The engine raises ``hold`` from acceptance to the end of ``clear``.
