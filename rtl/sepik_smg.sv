@@ -444,6 +444,7 @@ module sepik_smg #(
       .st_wr_upper(st_wr_upper[lane]),
       .st_wr_data(st_wr_data[24*lane +: 24]),
       .fe_done(fe_done[lane]),
+      .fe_busy(),
       .gram_start(gram_start),
       .gram_count(gram_count),
       .st_rd_en(st_rd_en[lane]),
@@ -453,7 +454,8 @@ module sepik_smg #(
       .blk_data(blk_data[128*lane +: 128]),
       .blk_end(blk_end[lane]),
       .blk_ready(blk_ready[lane]),
-      .gram_done(gram_done[lane])
+      .gram_done(gram_done[lane]),
+      .gram_busy()
     );
   end
 
