@@ -1,6 +1,6 @@
 // System-matrix generator of one eight-antenna TD-SCDMA cell.
 module sepik_smg #(
-  parameter int LANES = 4
+  parameter int LANES = 2 // set from the first synthesis: 2 to 5 accepted
 ) (
   input  logic         clk,
   input  logic         rst_n,
