@@ -28,7 +28,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan place picture check-floorplan early clean-flow
+.PHONY: flow synth floorplan place picture ir check-floorplan early clean-flow
 
 flow: place
 
@@ -60,6 +60,9 @@ place: floorplan
 # VIEWS AND CHECKS
 picture:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+ir:
+	$(PNR_RUN) flow/ir.tcl > $(FLOW_DIR)/logs/ir.log 2>&1; tail -20 $(FLOW_DIR)/logs/ir.log
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/placed.def

@@ -69,10 +69,15 @@ def main():
     east = snap_down(core_width - side_street - store_width, SITE_WIDTH)
     store_columns = [side_street, snap_up(side_street + store_width, SITE_WIDTH),
                      snap_down(east - store_width, SITE_WIDTH), east]
-    estimate_street = core_width - 4 * estimate_width
-    if estimate_street < MIN_STREET:
-        problems.append(f"estimate rows leave a street of {estimate_street:.1f} um")
-    east = snap_down(core_width - estimate_width, SITE_WIDTH)
+    # The estimate rows keep their west pair under the estimate pins and leave
+    # a side street at the east end, where response data goes down to the
+    # south strip. 60% of the free width is the central street.
+    estimate_free = core_width - 4 * estimate_width
+    east_street = snap_down(estimate_free * 0.4, SITE_WIDTH)
+    estimate_street = estimate_free - east_street
+    if estimate_street < MIN_STREET or east_street < MIN_STREET:
+        problems.append(f"estimate rows leave streets of {estimate_street:.1f} and {east_street:.1f} um")
+    east = snap_down(core_width - east_street - estimate_width, SITE_WIDTH)
     estimate_columns = [0.0, snap_up(estimate_width, SITE_WIDTH), snap_down(east - estimate_width, SITE_WIDTH), east]
 
     # ROWS
@@ -113,7 +118,7 @@ def main():
         "die": [0.0, 0.0, round(die_width, 3), round(die_height, 3)],
         "die_area_um2": round(die_width * die_height),
         "side_street": side_street, "central_street": round(central_street, 3),
-        "estimate_street": round(estimate_street, 3),
+        "estimate_street": round(estimate_street, 3), "estimate_east_street": east_street,
         "lane_band": [round(margin_y + e2 + estimate_height, 3), round(margin_y + row4, 3)],
         "channels": {"A": [round(margin_y + row2 + store_height, 3), round(margin_y + row1, 3)],
                      "B": [round(margin_y + row4 + store_height, 3), round(margin_y + row3, 3)]},
@@ -135,7 +140,7 @@ def main():
     print(f"core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um "
           f"({die_width * die_height / 1e6:.3f} mm2)")
     print(f"streets: store side {side_street:.1f}, store central {central_street:.1f}, "
-          f"estimate {estimate_street:.1f} um; lane band {lane_band:.1f} um")
+          f"estimate central {estimate_street:.1f} and east {east_street:.1f} um; lane band {lane_band:.1f} um")
     for problem in problems:
         print(f"floorplan: {problem}", file=sys.stderr)
     return 1 if problems else 0

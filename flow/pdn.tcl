@@ -30,38 +30,156 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen -failed_via_report $::env(FLOW_DIR)/reports/pdn_failed_vias.txt
 
-# FEED POINTS
-# The chip feeds each rail at five TopMetal1 points, the corners and the
-# centre of the block, and these are its only supply pins.
-proc feed_pins {net_name} {
-    set block [ord::get_db_block]
-    set net [$block findNet $net_name]
-    set layer [[ord::get_db_tech] findLayer TopMetal1]
-    set straps {}
+# TOPMETAL1 BARS
+# From its feed points each rail also spreads sideways on TopMetal1 bars
+# along the north and south edges and through the centre. Where a bar crosses
+# a strap of the other rail, that strap is cut and bridged under the bar by a
+# Metal5 jumper between two of its own Metal5 straps, and the bar's own
+# Metal5 straps make room for the jumper.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set top_layer [$tech findLayer TopMetal1]
+set metal5 [$tech findLayer Metal5]
+set dbu [$tech getDbUnitsPerMicron]
+set bar_width [expr {round($::env(PDN_BAR_WIDTH) * $dbu)}]
+set bar_gap [expr {round(5.0 * $dbu)}]
+set top_clearance [expr {round(2.0 * $dbu)}]
+set metal5_clearance [expr {round(1.0 * $dbu)}]
+
+proc stripes {net layer} {
+    set found {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend straps $box }
+            if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend found $box }
         }
     }
+    return $found
+}
+
+# Vias are indexed once by net and by 20 um column, since a search over all
+# of them for every crossing takes minutes.
+proc index_vias {net} {
+    upvar #0 via_index via_index
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            lassign [$box getViaXY] x y
+            set layers [lmap shape [$box getViaBoxes] { [$shape getTechLayer] getName }]
+            dict lappend via_index [$net getName] [expr {$x / 20000}] [list $box $x $y $layers]
+        }
+    }
+}
+
+proc vias_in {net x0 y0 x1 y1 layer} {
+    upvar #0 via_index via_index destroyed destroyed
+    set found {}
+    set columns [dict get $via_index [$net getName]]
+    for {set column [expr {$x0 / 20000}]} {$column <= $x1 / 20000} {incr column} {
+        if {![dict exists $columns $column]} continue
+        foreach entry [dict get $columns $column] {
+            lassign $entry box x y layers
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 || [info exists destroyed($box)]} continue
+            if {[$layer getName] in $layers} { lappend found $box }
+        }
+    }
+    return $found
+}
+
+proc remove_via {box} {
+    upvar #0 destroyed destroyed
+    set destroyed($box) 1
+    odb::dbSBox_destroy $box
+}
+
+proc cut_stripe {box from to} {
+    set swire [$box getSWire]
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbSBox_destroy $box
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        if {$from > $x0} { odb::dbSBox_create $swire $layer $x0 $y0 $from $y1 STRIPE }
+        if {$to < $x1} { odb::dbSBox_create $swire $layer $to $y0 $x1 $y1 STRIPE }
+    } else {
+        if {$from > $y0} { odb::dbSBox_create $swire $layer $x0 $y0 $x1 $from STRIPE }
+        if {$to < $y1} { odb::dbSBox_create $swire $layer $x0 $to $x1 $y1 STRIPE }
+    }
+}
+
+proc add_bar {rail y0} {
+    upvar #0 block block top_layer top_layer metal5 metal5 bar_width bar_width
+    upvar #0 top_clearance top_clearance metal5_clearance metal5_clearance
+    set net [$block findNet $rail]
+    set other [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]]
     set core [$block getCoreArea]
-    set x_targets [list [$core xMin] [expr {([$core xMin] + [$core xMax]) / 2}] [$core xMax]]
-    set y_targets [list [$core yMin] [expr {([$core yMin] + [$core yMax]) / 2}] [$core yMax]]
-    set bterm [odb::dbBTerm_create $net $net_name]
+    set y1 [expr {$y0 + $bar_width}]
+    set low [expr {$y0 - $top_clearance}]
+    set high [expr {$y1 + $top_clearance}]
+    odb::dbSBox_create [lindex [$net getSWires] 0] $top_layer [$core xMin] $y0 [$core xMax] $y1 STRIPE
+
+    foreach strap [stripes $other $top_layer] {
+        if {[$strap yMax] <= $low || [$strap yMin] >= $high} continue
+        set x0 [$strap xMin]
+        set x1 [$strap xMax]
+
+        # the other rail's own Metal5 straps that land the jumper
+        set below ""
+        set above ""
+        foreach stripe [stripes $other $metal5] {
+            if {[$stripe xMax] < $x1 || [$stripe xMin] > $x0} continue
+            if {[$stripe yMax] <= $low && ($below eq "" || [$stripe yMax] > [$below yMax])} { set below $stripe }
+            if {[$stripe yMin] >= $high && ($above eq "" || [$stripe yMin] < [$above yMin])} { set above $stripe }
+        }
+        # At the core edge the jumper runs out to the end of the strap, so the
+        # rail stacks under the bar still reach it.
+        set from [expr {$below eq "" ? [$strap yMin] : $low}]
+        set to [expr {$above eq "" ? [$strap yMax] : $high}]
+        set jumper_low [expr {$below eq "" ? [$strap yMin] : [$below yMin]}]
+        set jumper_high [expr {$above eq "" ? [$strap yMax] : [$above yMax]}]
+        foreach via [vias_in $other $x0 $from $x1 $to $top_layer] { remove_via $via }
+        cut_stripe $strap $from $to
+        odb::dbSBox_create [lindex [$other getSWires] 0] $metal5 $x0 $jumper_low $x1 $jumper_high STRIPE
+
+        set left [expr {$x0 - $metal5_clearance}]
+        set right [expr {$x1 + $metal5_clearance}]
+        foreach via [vias_in $net $left $jumper_low $right $jumper_high $metal5] { remove_via $via }
+        foreach stripe [stripes $net $metal5] {
+            if {[$stripe yMax] <= $jumper_low || [$stripe yMin] >= $jumper_high} continue
+            if {[$stripe xMax] <= $left || [$stripe xMin] >= $right} continue
+            cut_stripe $stripe $left $right
+        }
+    }
+}
+
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set bars [dict create \
+    VDD [list [expr {[$core yMax] - $bar_width}] [expr {$middle + $bar_gap / 2}] [$core yMin]] \
+    VSS [list [expr {[$core yMax] - 2 * $bar_width - $bar_gap}] [expr {$middle - $bar_gap / 2 - $bar_width}] \
+             [expr {[$core yMin] + $bar_width + $bar_gap}]]]
+index_vias [$block findNet VDD]
+index_vias [$block findNet VSS]
+dict for {rail places} $bars {
+    foreach y $places { add_bar $rail $y }
+}
+
+# FEED POINTS
+# The chip feeds each rail at five TopMetal1 points, the corners and the
+# centre of the block, on that rail's bars. They are its only supply pins.
+proc feed_pins {rail places} {
+    upvar #0 block block top_layer top_layer bar_width bar_width
+    set net [$block findNet $rail]
+    set core [$block getCoreArea]
+    set bterm [odb::dbBTerm_create $net $rail]
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
-    foreach {column row} {0 0 2 0 0 2 2 2 1 1} {
-        set x [lindex $x_targets $column]
-        set nearest ""
-        foreach box $straps {
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
-            if {$nearest eq "" || $distance < $best} { set nearest $box; set best $distance }
-        }
-        set size [expr {[$nearest xMax] - [$nearest xMin]}]
-        set y [expr {max([$nearest yMin], min([$nearest yMax] - $size, [lindex $y_targets $row] - $size / 2))}]
+    lassign $places north centre south
+    set west [$core xMin]
+    set east [expr {[$core xMax] - $bar_width}]
+    set middle [expr {([$core xMin] + [$core xMax] - $bar_width) / 2}]
+    foreach {x y} [list $west $north $east $north $west $south $east $south $middle $centre] {
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $layer [$nearest xMin] $y [$nearest xMax] [expr {$y + $size}]
+        odb::dbBox_create $pin $top_layer $x $y [expr {$x + $bar_width}] [expr {$y + $bar_width}]
         $pin setPlacementStatus FIRM
     }
 }
-feed_pins VDD
-feed_pins VSS
+dict for {rail places} $bars { feed_pins $rail $places }

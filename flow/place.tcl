@@ -58,12 +58,37 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# RESET TREES
+# The buffer trees that repair_design built for the resets stay as they are
+# during timing repair, which otherwise strings dozens of buffers on them and
+# loses the recovery check of the far registers.
+proc reset_tree_nets {} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical */RESET_B] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return [dict values $nets]
+}
+set reset_nets [reset_tree_nets]
+foreach net $reset_nets { $net setDoNotTouch 1 }
+puts "reset trees: [llength $reset_nets] nets held"
+
 # TIMING REPAIR
 # Setup at the slow corner. Hold waits for the clock tree, since ideal
 # clocks say little about it.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
+foreach net $reset_nets { $net setDoNotTouch 0 }
 check_placement
 
 # RESULTS
