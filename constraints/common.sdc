@@ -21,8 +21,15 @@ set resp_inputs [get_ports -filter "direction == input" resp_*]
 set resp_outputs [get_ports -filter "direction == output" resp_*]
 set reg_inputs [get_ports -filter "direction == input && name != reg_clk" reg_*]
 set reg_outputs [get_ports -filter "direction == output" reg_*]
-set other_inputs [get_ports -filter "direction == input" {rst_n slot_strobe test_mode scan_en scan_in*}]
-set other_outputs [get_ports -filter "direction == output" scan_out*]
+set other_inputs [get_ports {rst_n slot_strobe test_mode scan_en}]
+set other_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend other_inputs [get_ports "scan_in\[$chain\]"]
+    lappend other_outputs [get_ports "scan_out\[$chain\]"]
+}
+# Chain 15 holds the reg_clk flops.
+set reg_scan_inputs [get_ports {scan_in[15]}]
+set reg_scan_outputs [get_ports {scan_out[15]}]
 
 # LOADS AND DRIVERS
 set_load 0.020 [all_outputs]
@@ -50,7 +57,7 @@ if {$mode eq "shift"} {
     # In shift every port gets the test budget, against the clock of its logic.
     budget $core_arrival [concat $est_inputs $gram_inputs $resp_inputs $other_inputs] \
         [concat $est_outputs $gram_outputs $resp_outputs $other_outputs] $shift_budget
-    budget $reg_arrival $reg_inputs $reg_outputs $shift_budget
+    budget $reg_arrival [concat $reg_inputs $reg_scan_inputs] [concat $reg_outputs $reg_scan_outputs] $shift_budget
 } else {
     # estimate bus
     budget $core_arrival $est_inputs $est_outputs 2.6
@@ -66,6 +73,7 @@ if {$mode eq "shift"} {
 
     # strobe, reset and scan ports
     budget $core_arrival $other_inputs $other_outputs 3.25
+    budget $reg_arrival $reg_scan_inputs $reg_scan_outputs 3.25
 }
 
 # CLOCK CROSSINGS
