@@ -1,0 +1,53 @@
+Runs
+====
+
+These are the runs of ``sepik_smg`` that decided something. Each was made
+with ``make`` from the commit it names, on 8 threads, and its figures come
+from the reports in ``build/flow/reports``. Timing is at the slow corner with
+ideal clocks, 5% OCV and 0.2 ns setup uncertainty, after placement and setup
+repair; hold at ideal clocks is shown only as a marker for the clock tree
+stage. No run has been routed, so there is no DRC count. Overflow is the
+share of the die over global routing capacity and the worst demand, from a
+global route made after placement only to measure it.
+
+====== ======== ========== ========= ======== ======== ================ ===== ================
+run    RTL      stage      WNS func  TNS func hold     overflow         DRC   area
+====== ======== ========== ========= ======== ======== ================ ===== ================
+synth1 4 lanes  synthesis  -0.91 est n/a      n/a      n/a              n/a   2.923 mm2 cells
+run 1  4 lanes  placement  -0.338    -5.247   -0.684   14%, peak 331%   n/a   5.40 mm2, 69%
+run 2  4 lanes  placement  -0.122    -1.432   -0.691   17%, peak 400%   n/a   5.39 mm2, 69%
+run 3  2 lanes  placement  -0.116    -0.880   -0.671   15%, peak 229%   n/a   4.06 mm2, 69%
+====== ======== ========== ========= ======== ======== ================ ===== ================
+
+Times are in ns. Area is cells and macros as placed, and the share of the
+core they fill. The bist mode reads as func in every run, and shift passes
+with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50).
+
+- ``synth-01-first-counts.rst``: cells and flops for LANES 2 to 5 and by
+  unit, and the reset inputs named in synthesis.
+- ``place-01-reset-recovery.rst``: runs 1 and 2, the reset tree that timing
+  repair had strung out.
+- ``place-02-estimate-street.rst``: runs 2 and 3, routing congestion and the
+  east street in the estimate rows.
+- ``ir-01-vectorless.rst``: the first IR estimate of the grid, on run 3.
+
+Runs 1 and 2 placed four lanes at 62% with the die limit lifted on the
+command line (``DIE_AREA_LIMIT=8000000``), since that netlist gives a 7.95 mm2
+die. Run 3 is the two-lane RTL, whose die is 6.02 mm2, within the limit.
+
+Run 3 as placed:
+
+.. image:: images/place-03-placed.png
+
+Floorplan check
+---------------
+
+``make check-floorplan`` passes on run 3's placed DEF (outline 2976.00 x
+1984.50 um, 62.0% at the floorplan, 16 chains of 81 to 1,241 flops) and fails
+on runs 1 and 2 on the die area alone.
+
+Early sign-off
+--------------
+
+``make early`` on run 3's placed DEF gave SIGNOFF PARTIAL, with lock, sdc,
+constrained and exceptions passing.
