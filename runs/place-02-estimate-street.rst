@@ -2,13 +2,9 @@ Placement 03: east street in the estimate rows
 ==============================================
 
 Run 2 placed the four-lane netlist at 62%. Its global route, run after
-placement only to measure congestion, reported:
-
-::
-
-    [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill,
-    up to 400% near (2649.6, 129.6) um. With 45056 tracks over 115% and 16903 gcell
-    edges short of free tracks (1.7 tracks a crowded gcell), it is unlikely to close
+placement only to measure congestion, found 17% of the die asking for more
+tracks than it has, 400% at worst near (2649.6, 129.6) um, and 45,056 tracks
+over 115% (the router's summary is in ``tools/logs/place-route-estimate.txt``).
 
 The peak lay in the south strip under the east pair of estimate macros. The
 estimate rows ran flush to both core edges, so the response data coming down

@@ -58,24 +58,23 @@ Synthesis constraint fix
 ------------------------
 
 The first run estimated the clock missed by 0.91 ns (14%), on a path from
-``reg_rst_n`` to ``u_reg_port.reg_rdata[14]``:
+``reg_rst_n`` to ``u_reg_port.reg_rdata[14]`` that it needed to arrive at
+9.73 ns, 0.91 ns after it came in. That path has 15 ns of room against
+``reg_clk``. Synthesis had not been told which inputs are resets, took
+``reg_rst_n`` for an ordinary input and timed it as one, and a miss that large
+relaxes the whole clock. The synthesis script now names ``rst_n`` and
+``reg_rst_n`` as resets. The next synthesis (with later RTL, 189,317 cells and
+29,131 flops) estimated the clock met with 0.19 ns to spare, and its latest
+path was inside the whitener, from ``u_whitener.issue_column[0]`` to
+``u_whitener.partial_ii_low[19]`` of lane 3. The estimate lines are kept in
+``tools/logs/synth-01.txt``.
 
-::
-
-    Path from reg_rst_n to u_reg_port.reg_rdata[14]$_DFFE_PP_/D: starts at 9.592,
-    arrives at 10.640, is needed at 9.729, slack -0.911
-
-That path has 15 ns of room against ``reg_clk``. Synthesis had not been told
-which inputs are resets, took ``reg_rst_n`` for an ordinary input and timed
-it as one, and a miss that large relaxes the whole clock. The synthesis script
-now names ``rst_n`` and ``reg_rst_n`` as resets. The next synthesis (with
-later RTL, 189,317 cells and 29,131 flops) estimated the clock met with
-0.19 ns to spare, and its latest path was inside the whitener:
-
-::
-
-    the latest path runs from g_lane[3].u_lane.u_front_end.u_whitener.issue_column[0]
-    to g_lane[3].u_lane.u_front_end.u_whitener.partial_ii_low[19]
+============================ ================ ================
+figure                       before           after
+============================ ================ ================
+estimated slack, clk         -0.91 ns         +0.19 ns
+latest path                  reg_rst_n input  whitener
+============================ ================ ================
 
 The RTL changed between the two runs, so the before and after differ in more
 than this setting.
