@@ -17,11 +17,13 @@ synth1 4 lanes  synthesis  -0.91 est n/a      n/a      n/a              n/a   2.
 run 1  4 lanes  placement  -0.338    -5.247   -0.684   14%, peak 331%   n/a   5.40 mm2, 69%
 run 2  4 lanes  placement  -0.122    -1.432   -0.691   17%, peak 400%   n/a   5.39 mm2, 69%
 run 3  2 lanes  placement  -0.116    -0.880   -0.671   15%, peak 229%   n/a   4.06 mm2, 69%
+run 4  2 lanes  placement  -0.145    -4.690   -0.711   17%, peak 229%   n/a   4.07 mm2, 69%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Times are in ns. Area is cells and macros as placed, and the share of the
 core they fill. The bist mode reads as func in every run, and shift passes
-with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50).
+with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
+15.14).
 
 - ``synth-01-first-counts.rst``: cells and flops for LANES 2 to 5 and by
   unit, and the reset inputs named in synthesis.
@@ -34,6 +36,13 @@ with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50).
 Runs 1 and 2 placed four lanes at 62% with the die limit lifted on the
 command line (``DIE_AREA_LIMIT=8000000``), since that netlist gives a 7.95 mm2
 die. Run 3 is the two-lane RTL, whose die is 6.02 mm2, within the limit.
+Run 4 is ``make flow`` on the same RTL after scan chain 15 was budgeted
+against ``reg_clk``. Synthesis saw a slightly different SDC, and the placement
+that followed moved TNS from -0.88 to -4.69 ns, so a spread of that size
+between runs of one netlist is to be expected before the clock tree. Its
+worst path is in the whitener, from ``u_whitener.results[0][37]`` through the
+operand select and the multiplier into ``partial_ii_low[19]`` (28 cells,
+-0.145 ns); the SRAM read captures follow at -0.116 ns.
 
 Run 3 as placed:
 
@@ -42,9 +51,9 @@ Run 3 as placed:
 Floorplan check
 ---------------
 
-``make check-floorplan`` passes on run 3's placed DEF (outline 2976.00 x
-1984.50 um, 62.0% at the floorplan, 16 chains of 81 to 1,241 flops) and fails
-on runs 1 and 2 on the die area alone.
+``make check-floorplan`` passes on the placed DEFs of runs 3 and 4 (core
+2976.00 x 1984.50 um, die 6.02 mm2, 62.0% at the floorplan, 16 chains of 81
+to 1,241 flops) and fails on runs 1 and 2 on the die area alone.
 
 Early sign-off
 --------------
