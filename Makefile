@@ -5,6 +5,7 @@ PARAMETERS ?=
 
 include tools/tools.mk
 -include model/cases.mk
+-include ci.mk
 include flow/settings.mk
 
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
