@@ -405,3 +405,101 @@ macro's clock is therefore planned about 0.3 ns ahead of its port registers,
 within the 0.6 ns skew limit, with delay cells where hold still fails. These
 figures come from the kit's Liberty views, which are typical-process models of
 the macros; the resulting margins are estimates until the routed sign-off.
+
+Area
+^^^^
+
+The first synthesis counted the block for each lane count (run record
+``synth-01-first-counts`` in runs/):
+
+====== ========= ======== =========== ==============
+LANES  cells     flops    cell area   die at 62%
+====== ========= ======== =========== ==============
+2      112,761   18,663   1.773 mm2   5.99 mm2
+3      152,740   23,789   2.348 mm2   6.95 mm2
+4      192,316   28,915   2.923 mm2   7.95 mm2
+5      231,993   34,041   3.495 mm2   8.90 mm2
+====== ========= ======== =========== ==============
+
+A lane came to about 40,000 cells and 5,100 flops, against the 3,500 flops
+first planned: the Gram unit's 32 complex accumulators hold 1,792 flops and the
+front end about 2,400, mostly the whitener's input buffer and result slots. The
+die must stay under 7 mm2, which caps the cells near 2.35 mm2 (see the flow's
+notes), so four lanes do not fit. Two lanes come nearest the planned 110,000
+cells and still meet the throughput bound (36,000 / 2 = 18,000 cycles a
+carrier-slot), so ``LANES`` is 2. A timeslot then holds six carriers instead of
+ten.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle holding the synthesized cells and the macros at
+62% utilization. At two lanes the core is 2976.00 x 1984.50 um and the die
+3000.00 x 2007.18 um (6.02 mm2). The floorplan follows the data flow:
+
+- **Store band, north.** Four rows of four store macros. Rows 1 (R0, pins
+  south) and 2 (MX, pins north) face store channel A; row 3 (R0) sits back to
+  back with row 2 and faces channel B with row 4 (MX). Half 0 is rows 1 and 2,
+  half 1 rows 3 and 4. Each row splits two and two around a central street,
+  with side streets at both ends. The channels hold the port and capture
+  registers and the rotation multiplexers of their eight macros.
+- **Lane band, middle.** The lanes side by side, each with its Gram unit toward
+  the store streets and its front end toward the estimate rows; the register
+  port, register file, sequencer and BIST engine at the west end, next to their
+  pins.
+- **Estimate rows, south.** Row E2 (MX) faces the lane band; row E1 (R0) sits
+  back to back with it and faces the south strip, where the estimate bus lands.
+  Both split around a central street and end at an east side street that
+  takes the response data down to the south strip.
+- **Pins.** South edge, west to east: ``est_*``, ``clk`` and ``rst_n``,
+  ``gram_*``, ``resp_*``, bit 0 westmost. West edge: register port,
+  ``slot_strobe`` and test pins. Signals use Metal1 to Metal5.
+
+The derivation of the sizes, the street and channel widths and the pin spans is
+in the flow's notes (flow/README.rst).
+
+Power grid and IR drop
+----------------------
+
+The grid is Metal5 (horizontal) and TopMetal1 (vertical); signals stay on
+Metal1 to Metal5. The chip feeds each rail only at five TopMetal1 points: the
+four corners and the centre. These are the block's only supply pins and the
+sources of every IR analysis. Between fed straps the current must spread
+sideways, so the drop builds up midway between a corner and the centre along
+the north and south edges, and over the lanes next to the store.
+
+- TopMetal1 straps 10 um wide at 32.8 um per pair (61% of the layer) carry most
+  of the current.
+- Each rail also has 15 um TopMetal1 bars along the north and south edges and
+  through the centre, joined to its feed points; where a bar crosses the other
+  rail's strap, that strap is bridged on Metal5.
+- Metal5 straps 2.2 um wide at 15.12 um per rail (15% of the layer each) serve
+  the cell rails and the macros' Metal4 supply pins.
+
+The limit is 2% per rail at 1.25 times the virus power. Static drop scales with
+current, so the sign-off limit is 1.6% at 1.0 times. The same 1.6% is a pass
+limit under memory BIST activity, which accesses all 24 macros every cycle,
+about three times the macro accesses of the virus. Sign-off takes the virus
+run's activity only over the window in which every lane runs its front end and
+its Gram unit at once (the ``overlap_start_ns`` and ``overlap_end_ns`` figures
+of the virus run), because the front ends finish in about half of the slot
+period and an average over the whole run understates that load. Vectorless
+figures serve only to plan the grid.
+
+Power virus
+-----------
+
+The virus run (``test=virus``) is the most the function can draw: both lanes in
+both phases at once, every slot of the access schedule used, the response
+reader and the load running, full-scale alternating data, 16 codes, outputs
+always ready, in under 50,000 cycles. Its data (slots s00 and s01, table t00)
+alternate the sign of full-scale taps from tap to tap and antenna to antenna,
+with chips alternating between +1 and -1. The model's activity figures show
+that it toggles the convolver more than random data does (0.90 against 0.50 of
+the bits per step) but the Gram products less (0.29 against 0.44), because
+every antenna carries the same waveform up to its sign. That is a known
+weakness of the workload.
+
+Because of the access schedule, at two lanes a cycle accesses at most the two
+lanes' store reads and the reader in the read half, the two lanes' writes in
+the write half and two estimate buffers, against every macro in BIST.
