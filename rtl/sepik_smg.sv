@@ -103,6 +103,7 @@ module sepik_smg #(
   logic        in_flight;
   logic        frame_error;
   logic        bist_start;
+  logic        bist_start_ahead;
   logic        bist_refused;
   logic        bist_running;
   logic        bist_done;
@@ -136,12 +137,24 @@ module sepik_smg #(
     .in_flight(in_flight),
     .frame_error(frame_error),
     .bist_start(bist_start),
+    .bist_start_ahead(bist_start_ahead),
     .bist_refused(bist_refused),
     .bist_running(bist_running),
     .bist_done(bist_done),
     .bist_pass(bist_pass),
     .bist_fail(bist_fail)
   );
+
+  // STROBE PIN REGISTER
+  logic strobe_pin;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      strobe_pin <= 1'b0;
+    end else begin
+      strobe_pin <= slot_strobe;
+    end
+  end
 
   // CODE BANKS
   logic         load_begin;
@@ -166,7 +179,7 @@ module sepik_smg #(
     .cb_count_error(cb_count_error),
     .cb_commit(cb_commit),
     .cb_commit_refused(cb_commit_refused),
-    .slot_strobe(slot_strobe),
+    .slot_strobe(strobe_pin),
     .load_begin(load_begin),
     .load_tag(load_tag),
     .load_bank(load_bank),
@@ -204,9 +217,6 @@ module sepik_smg #(
   logic             gram_last_taken;
   logic             resp_last_taken;
   logic             idle;
-
-  assign gram_last_taken = gram_valid & gram_ready & gram_last;
-  assign resp_last_taken = resp_valid & resp_ready & resp_last;
 
   smg_seq #(
     .LANES(LANES)
@@ -257,6 +267,7 @@ module sepik_smg #(
     .rst_n(core_rst_n),
     .clear(clear),
     .hold(hold),
+    .bist_start_ahead(bist_start_ahead),
     .phase(phase),
     .est_valid(est_valid),
     .est_ready(est_ready),
@@ -512,6 +523,7 @@ module sepik_smg #(
     .gram_ready(gram_ready),
     .gram_data(gram_data),
     .gram_last(gram_last),
+    .last_taken(gram_last_taken),
     .out_done(out_done)
   );
 
@@ -526,7 +538,8 @@ module sepik_smg #(
     .resp_valid(resp_valid),
     .resp_ready(resp_ready),
     .resp_data(resp_data),
-    .resp_last(resp_last)
+    .resp_last(resp_last),
+    .last_taken(resp_last_taken)
   );
 
   // ASSERTIONS

@@ -6,6 +6,7 @@ module smg_est_in #(
   input  logic           rst_n,
   input  logic           clear,
   input  logic           hold,
+  input  logic           bist_start_ahead,
   input  logic [2:0]     phase,
 
   input  logic           est_valid,
@@ -37,24 +38,60 @@ module smg_est_in #(
   localparam int FACTOR_BEATS = smg_pkg::FACTOR_BEATS;
   localparam int QUEUE_DEPTH = 4;
 
-  // BEATS TAKEN AT THE PINS
-  logic       take;
+  // PIN REGISTERS
+  logic         pin_valid;
+  logic         pin_ready;   // est_ready of the cycle the pins were sampled in
+  logic [127:0] pin_data;
+  logic         pin_first;
+  logic         pin_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_ready <= 1'b0;
+    end else begin
+      pin_ready <= est_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_valid <= est_valid;
+    pin_data <= est_data;
+    pin_first <= est_first;
+    pin_slot <= est_slot;
+  end
+
+  // BEATS TAKEN
+  // A beat is counted in the cycle after the pins took it. Strobes, register
+  // actions and output beats reach the core a cycle late too, so the order of
+  // events within a cycle is kept.
+  logic       taken;
   logic [8:0] taken_count;
+  logic [8:0] taken_count_next;
   logic       first_position;
   logic       last_position;
   logic       slot_taken;       // all beats of the carrier-slot taken, waiting for the swap
   logic       slot_taken_next;
+  logic       last_at_pins;     // a beat taken at the pins now would be the last one
 
-  assign take = est_valid & est_ready;
+  assign taken = pin_valid & pin_ready;
   assign first_position = taken_count == 9'd0;
   assign last_position = taken_count == 9'(LAST_BEAT);
-  assign load_begin = take & first_position;
-  assign load_tag = est_slot;
-  assign frame_error = take & (first_position != est_first);
+  assign load_begin = taken & first_position;
+  assign load_tag = pin_slot;
+  assign frame_error = taken & (first_position != pin_first);
+
+  always_comb begin
+    taken_count_next = taken_count;
+    if (taken) begin
+      taken_count_next = last_position ? 9'd0 : taken_count + 9'd1;
+    end
+  end
+
+  assign last_at_pins = est_ready & (taken_count_next == 9'(LAST_BEAT));
 
   always_comb begin
     slot_taken_next = slot_taken;
-    if (take && last_position) begin
+    if (taken && last_position) begin
       slot_taken_next = 1'b1;
     end else if (!load_allow) begin
       slot_taken_next = 1'b0;
@@ -69,72 +106,70 @@ module smg_est_in #(
       taken_count <= 9'd0;
       slot_taken <= 1'b0;
     end else begin
+      taken_count <= taken_count_next;
       slot_taken <= slot_taken_next;
-      if (take) begin
-        taken_count <= last_position ? 9'd0 : taken_count + 9'd1;
-      end
     end
   end
 
   // SKID BUFFER
-  // est_ready comes from a flop, so a beat can arrive in the cycle after the
-  // head stalls; the spare register takes it.
+  // Two beats can still arrive after the head stalls: the one in the pin
+  // registers and one taken in this cycle. The head is the oldest spare, or
+  // the pin registers when no spare is held.
+  logic [127:0] spare_data [2];
+  logic [1:0]   spare_count;
+  logic [1:0]   spare_count_next;
+  logic         spare_read;
+  logic         spare_write;
+  logic         from_spare;
   logic         head_valid;
   logic [127:0] head_data;
-  logic         spare_valid;
-  logic [127:0] spare_data;
   logic         pop;
-  logic         head_valid_next;
-  logic         spare_valid_next;
-  logic         head_from_spare;
-  logic         head_from_pins;
-  logic         spare_from_pins;
+  logic         spare_push;
+  logic         spare_pop;
 
-  always_comb begin
-    head_valid_next = head_valid;
-    spare_valid_next = spare_valid;
-    head_from_spare = 1'b0;
-    head_from_pins = 1'b0;
-    spare_from_pins = 1'b0;
-    if (spare_valid) begin
-      if (pop) begin
-        head_from_spare = 1'b1;
-        spare_valid_next = take;
-        spare_from_pins = take;
-      end
-    end else if (head_valid && !pop) begin
-      spare_valid_next = take;
-      spare_from_pins = take;
-    end else begin
-      head_valid_next = take;
-      head_from_pins = take;
-    end
-  end
+  assign from_spare = spare_count != 2'd0;
+  assign head_valid = from_spare | taken;
+  assign head_data = from_spare ? spare_data[spare_read] : pin_data;
+  assign spare_push = taken & (from_spare | ~pop);
+  assign spare_pop = from_spare & pop;
+  assign spare_count_next = spare_count + 2'(spare_push) - 2'(spare_pop);
+
+  // READY
+  // est_ready is set for the next cycle only if both beats that may still
+  // arrive find a spare. It also falls a cycle early at the last beat of a
+  // carrier-slot and ahead of a BIST start, since those are only seen a cycle
+  // after the pins.
+  logic ready_next;
+
+  assign ready_next = (spare_count_next + 2'(est_ready) <= 2'd1)
+                    & ~last_at_pins & ~slot_taken_next & load_allow & ~hold & ~bist_start_ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      spare_count <= 2'd0;
+      spare_read <= 1'b0;
+      spare_write <= 1'b0;
       est_ready <= 1'b0;
     end else if (clear) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      spare_count <= 2'd0;
+      spare_read <= 1'b0;
+      spare_write <= 1'b0;
       est_ready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      est_ready <= ~spare_valid_next & ~hold & load_allow & ~slot_taken_next;
+      spare_count <= spare_count_next;
+      if (spare_push) begin
+        spare_write <= ~spare_write;
+      end
+      if (spare_pop) begin
+        spare_read <= ~spare_read;
+      end
+      est_ready <= ready_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_spare) begin
-      head_data <= spare_data;
-    end else if (head_from_pins) begin
-      head_data <= est_data;
-    end
-    if (spare_from_pins) begin
-      spare_data <= est_data;
+    if (spare_push) begin
+      spare_data[spare_write] <= pin_data;
     end
   end
 
@@ -247,7 +282,12 @@ module smg_est_in #(
   // ASSERTIONS
   no_beat_in_hold: assert property (
     @(posedge clk) disable iff (!rst_n)
-    hold |-> !take
+    hold |-> !taken
+  );
+
+  no_skid_overflow: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(spare_push && !spare_pop && spare_count == 2'd2)
   );
 
 endmodule

@@ -15,6 +15,7 @@ module smg_gram_out #(
   input  logic                 gram_ready,
   output logic [127:0]         gram_data,
   output logic                 gram_last,
+  output logic                 last_taken,
   output logic                 out_done
 );
 
@@ -155,6 +156,27 @@ module smg_gram_out #(
     end
   end
 
+  // LAST BEAT TAKEN
+  // The toggle loads with the pin registers and flips when a last beat leaves
+  // them, so last_taken pulses in the cycle after, without gram_ready going
+  // past the load enables.
+  logic sent_toggle;
+  logic sent_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_toggle <= 1'b0;
+      sent_seen <= 1'b0;
+    end else begin
+      if (out_free) begin
+        sent_toggle <= sent_toggle ^ (gram_valid & gram_last);
+      end
+      sent_seen <= sent_toggle;
+    end
+  end
+
+  assign last_taken = sent_toggle ^ sent_seen;
+
   // DONE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,7 +185,7 @@ module smg_gram_out #(
       out_done <= 1'b1;
     end else if (gram_start) begin
       out_done <= 1'b0;
-    end else if (gram_valid && gram_ready && gram_last) begin
+    end else if (last_taken) begin
       out_done <= 1'b1;
     end
   end

@@ -30,6 +30,7 @@ module smg_reg_file #(
   input  logic        frame_error,
 
   output logic        bist_start,
+  output logic        bist_start_ahead,
   input  logic        bist_refused,
   input  logic        bist_running,
   input  logic        bist_done,
@@ -55,22 +56,26 @@ module smg_reg_file #(
   );
 
   // HANDSHAKE
-  // The fields are taken once, on the first cycle the level is seen, acted on
-  // in the next cycle, and acknowledged until the level is seen low.
+  // The fields are taken once, on the first cycle the level is seen, decoded
+  // in the next cycle, acted on in the one after, and acknowledged until the
+  // level is seen low.
   logic        take;
+  logic        decoding;
   logic        acting;
   logic        taken_write;
   logic [7:0]  taken_addr;
   logic [31:0] taken_wdata;
 
-  assign take = request_seen & ~acting & ~core_ack;
+  assign take = request_seen & ~decoding & ~acting & ~core_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      decoding <= 1'b0;
       acting <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      acting <= take;
+      decoding <= take;
+      acting <= decoding;
       core_ack <= acting | (core_ack & request_seen);
     end
   end
@@ -82,6 +87,10 @@ module smg_reg_file #(
       taken_wdata <= request_wdata;
     end
   end
+
+  // The estimate input sees beats a cycle after the pins, so it must drop
+  // est_ready a cycle before a BIST start acts.
+  assign bist_start_ahead = decoding & taken_write & (taken_addr == ADDRESS_CONTROL) & taken_wdata[1];
 
   // WRITE ACTIONS
   logic write_now;

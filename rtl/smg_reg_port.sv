@@ -19,6 +19,27 @@ module smg_reg_port (
   input  logic [31:0] core_rdata
 );
 
+  // PIN REGISTERS
+  // The host holds the fields with reg_req, so they arrive here together.
+  logic        req_pin;
+  logic        write_pin;
+  logic [7:0]  addr_pin;
+  logic [31:0] wdata_pin;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      req_pin <= 1'b0;
+    end else begin
+      req_pin <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    write_pin <= reg_write;
+    addr_pin <= reg_addr;
+    wdata_pin <= reg_wdata;
+  end
+
   // SYNCHRONIZERS
   // The core reset is seen at once and released two reg_clk edges after it;
   // it only gates the acknowledge, so reg_ack still changes on reg_clk alone.
@@ -47,9 +68,9 @@ module smg_reg_port (
   logic grant;
   logic release_ack;
 
-  assign accept = reg_req & ~request_level & ~reg_ack & ~ack_seen;
+  assign accept = req_pin & ~request_level & ~reg_ack & ~ack_seen;
   assign grant = request_level & ack_seen & core_running;
-  assign release_ack = reg_ack & ~reg_req & ~ack_seen;
+  assign release_ack = reg_ack & ~req_pin & ~ack_seen;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -75,9 +96,9 @@ module smg_reg_port (
   // Left out of every reset, so a cut request can only act with its own fields.
   always_ff @(posedge reg_clk) begin
     if (accept) begin
-      request_write <= reg_write;
-      request_addr <= reg_addr;
-      request_wdata <= reg_wdata;
+      request_write <= write_pin;
+      request_addr <= addr_pin;
+      request_wdata <= wdata_pin;
     end
   end
 

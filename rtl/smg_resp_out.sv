@@ -10,7 +10,8 @@ module smg_resp_out (
   output logic         resp_valid,
   input  logic         resp_ready,
   output logic [127:0] resp_data,
-  output logic         resp_last
+  output logic         resp_last,
+  output logic         last_taken
 );
 
   // SKID BUFFER
@@ -69,5 +70,24 @@ module smg_resp_out (
       end
     end
   end
+
+  // LAST BEAT TAKEN
+  // As in the Gram output, resp_ready reaches only the load enables.
+  logic sent_toggle;
+  logic sent_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_toggle <= 1'b0;
+      sent_seen <= 1'b0;
+    end else begin
+      if (out_free) begin
+        sent_toggle <= sent_toggle ^ (resp_valid & resp_last);
+      end
+      sent_seen <= sent_toggle;
+    end
+  end
+
+  assign last_taken = sent_toggle ^ sent_seen;
 
 endmodule
