@@ -11,7 +11,7 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-CHECKS = check-scan
+CHECKS = check-scan check-reset-x check-recurrence
 
 .PHONY: checks $(CHECKS)
 
@@ -36,3 +36,30 @@ check-scan:
 	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) tests/scan/scan_tb.sv > $(CHECK_DIR)/scan.f
 	@$(PYTHON) scripts/check_scan.py $(CHECK_NETLIST) --work $(CHECK_DIR) \
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/scan.f,scan_tb)'
+
+# RESET AND X
+# The RTL run takes the kit models of the clock gate and the macros, and the
+# same bench then runs on the netlist.
+check-reset-x:
+	$(call write_netlist,check-reset-x)
+	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) tests/reset/reset_tb.sv > $(CHECK_DIR)/reset_rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) tests/reset/reset_tb.sv > $(CHECK_DIR)/reset_netlist.f
+	@status=0; \
+	$(PYTHON) scripts/run_bench.py "check-reset-x rtl" $(CHECK_DIR)/reset_rtl.log \
+	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/reset_rtl.f,reset_tb)' || status=1; \
+	$(PYTHON) scripts/run_bench.py "check-reset-x $(notdir $(CHECK_NETLIST))" $(CHECK_DIR)/reset_netlist.log \
+	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/reset_netlist.f,reset_tb)' || status=1; \
+	if [ $$status -eq 0 ]; then echo "check-reset-x: PASS"; else echo "check-reset-x: FAIL"; fi; exit $$status
+
+# WHITENING RECURRENCE
+RECURRENCE_FILES ?= rtl/smg_pkg.sv rtl/smg_convolver.sv rtl/smg_whitener.sv rtl/smg_front_end.sv
+RECURRENCE_SLOT ?= s02
+RECURRENCE_TABLE ?= t01
+RECURRENCE_CASE = +slot=tests/cases/slots/$(RECURRENCE_SLOT).hex +table=tests/cases/tables/$(RECURRENCE_TABLE).hex \
+  +expect=tests/cases/expect/$(RECURRENCE_SLOT)_$(RECURRENCE_TABLE)_resp.hex
+
+check-recurrence:
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' $(RECURRENCE_FILES) tests/recurrence/recurrence_tb.sv > $(CHECK_DIR)/recurrence.f
+	@$(PYTHON) scripts/run_bench.py check-recurrence $(CHECK_DIR)/recurrence.log \
+	  --sim '$(call SIM_RUN,$(CHECK_DIR)/recurrence.f,recurrence_tb) $(RECURRENCE_CASE)'
