@@ -11,7 +11,7 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-CHECKS = check-scan check-reset-x check-recurrence
+CHECKS = check-scan check-reset-x check-recurrence check-skew check-ir-regions
 
 .PHONY: checks $(CHECKS)
 
@@ -63,3 +63,28 @@ check-recurrence:
 	@printf '%s\n' $(RECURRENCE_FILES) tests/recurrence/recurrence_tb.sv > $(CHECK_DIR)/recurrence.f
 	@$(PYTHON) scripts/run_bench.py check-recurrence $(CHECK_DIR)/recurrence.log \
 	  --sim '$(call SIM_RUN,$(CHECK_DIR)/recurrence.f,recurrence_tb) $(RECURRENCE_CASE)'
+
+# CLOCK SKEW
+SKEW_LIMIT ?= 0.6
+SKEW_CORNERS = slow typ fast
+export TYP_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+check-skew:
+	@mkdir -p $(CHECK_DIR)
+	@test -f "$(CHECK_DB)" || { echo "check-skew: FAIL, no clock tree (no layout database $(CHECK_DB))"; exit 1; }
+	@status=0; for corner in $(SKEW_CORNERS); do \
+	  log=$(CHECK_DIR)/skew_$$corner.log; \
+	  CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_CORNER=$$corner SKEW_LIMIT=$(SKEW_LIMIT) \
+	    $(PNR_RUN) scripts/check_skew.tcl > $$log 2>&1 || status=1; \
+	  grep "^check-skew $$corner:" $$log || { echo "check-skew $$corner: FAIL, no result, see $$log"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-skew: PASS at $(SKEW_CORNERS) on $(CHECK_DB)"; \
+	else echo "check-skew: FAIL on $(CHECK_DB)"; fi; exit $$status
+
+# IR DROP BY REGION
+IR_DIR ?= build/signoff/$(TOP)/ir
+IR_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
+
+check-ir-regions:
+	@$(PYTHON) scripts/check_ir_regions.py $(IR_DIR) $(IR_DEF)
