@@ -1,0 +1,191 @@
+Project checks
+==============
+
+Sign-off judges ``sepik_smg`` against its limits, but it does not shift the
+scan chains, look for X at the outputs after reset, measure the whitener's
+recurrence, or split the clock skew and the IR drop by sink and by region. We
+check these ourselves with five short scripts in ``scripts/``, run by the
+targets in ``scripts/checks.mk``. Each check prints one line with its name,
+PASS or FAIL and its figure, and exits non-zero when it fails. A missing or
+unreadable input is a failure too. Working files and logs go to
+``build/checks/``.
+
+========================= ============================================ =============== ==========================================
+target                    measures                                     limit           reads
+========================= ============================================ =============== ==========================================
+``make check-scan``       shift through each of the 16 scan chains,    every bit back  netlist written from the layout database
+                          test_mode and scan_en high, both clocks at   after exactly
+                          40 ns                                        the chain's
+                                                                       length
+``make check-reset-x``    X at est_ready, gram_valid, gram_last,       none            RTL, then the netlist of the layout
+                          resp_valid, resp_last, reg_ack and scan_out                  database
+                          in 600 clk cycles after both resets
+``make check-recurrence`` cycles from a row's last term at the         8 cycles        front-end RTL, one case of
+                          whitener's multiplier inputs to its y                        ``tests/cases``
+                          back there as an operand
+``make check-skew``       spread of the clk arrival over every         0.6 ns at slow, clock-tree database
+                          register and macro clock pin, and the        typical and
+                          macros' lead over their port registers       fast
+``make check-ir-regions`` worst static drop in each lane's box, the    1.6% of 1.2 V   sign-off's ``ir/VDD.voltage.csv`` and
+                          store band and the estimate rows                             ``VSS.voltage.csv``, the layout's DEF
+========================= ============================================ =============== ==========================================
+
+``make checks`` runs all five and ends on a count of passes and failures.
+
+Running them
+------------
+
+The layout checks take the latest database in ``build/flow``: ``final.odb``,
+then ``cts.odb``, then ``placed.odb``. ``CHECK_DB`` names another one. The
+router writes the netlist from it (``scripts/write_netlist.tcl``) into
+``build/checks/``. The simulations use the command lines ``SIM_RUN`` and
+``SIM_CELL_RUN`` of ``tools/tools.mk``. The second one reads the kit's cell
+and SRAM models in their functional form and without timing, since every
+simulation here is zero-delay.
+
+======================== ============================================== =====================================
+variable                 meaning                                        default
+======================== ============================================== =====================================
+``CHECK_DB``             layout database of the scan, reset and skew    latest in ``build/flow``
+                         checks
+``CHECK_DIR``            working folder                                 ``build/checks``
+``RECURRENCE_SLOT``,     case of the recurrence run                     ``s02``, ``t01`` (16 codes)
+``RECURRENCE_TABLE``
+``RECURRENCE_FILES``     RTL of the front end                           the four files of ``rtl/``
+``SKEW_LIMIT``           skew limit in ns                               0.6
+``IR_DIR``               folder of the voltage files                    ``build/signoff/sepik_smg/ir``
+``IR_DEF``               DEF of the layout that the IR run read         ``final.def``, else ``placed.def``
+======================== ============================================== =====================================
+
+Scan shift
+----------
+
+``check_scan.py`` follows each ``scan_out`` back through buffers and
+inverters to its ``scan_in`` and counts the scan flops on the way. A chain that
+does not reach its input, passes any other cell, or leaves a scan flop off
+every chain fails before any simulation. The bench ``tests/scan/scan_tb.sv``
+then shifts, with ``rst_n`` and ``reg_rst_n`` held high, so the reset bypass
+of test mode clears nothing. Every chain gets 0011 repeated with the marker
+01110 at cycle 8 + 3i for chain i, and the shift runs 64 cycles past the
+longest chain. After n rising edges, chain i of length L must show the bit it
+was given at edge n - L + 1. 0011 repeated never contains the marker, so a
+chain that is one flop too long or too short cannot match, and the different
+marker places catch two chains that are crossed.
+
+Reset and X
+-----------
+
+``tests/reset/reset_tb.sv`` holds ``rst_n`` and ``reg_rst_n`` low from time
+0, with every other input at a known value and no memory loaded, and releases
+them on falling edges of their own clocks, ``clk`` at 6.51 ns and ``reg_clk``
+at 25 ns. It then reads ID, writes and reads back CODE 0 of bank 1, pulses
+``slot_strobe`` and reads STATUS. The clk outputs are sampled on every falling
+clk edge from the core release, ``reg_ack`` on every falling ``reg_clk`` edge
+from its own. The same bench runs on the RTL and on the netlist.
+
+Whitening recurrence
+--------------------
+
+``tests/recurrence/recurrence_tb.sv`` runs ``smg_front_end`` of both lanes
+(LANES = 2) from ``fe_start`` to ``fe_done``. A behavioural estimate buffer
+answers each read in the third cycle after the request, for antenna
+(phase + lane) mod 8, and a store model takes the writes. The bench watches
+the whitener's issue registers, which hold the multiplier inputs. An element
+y_i opens in the cycle its row's last term is issued (for y_0, its
+pass-through) and closes in the first cycle it is issued as an operand. y_7
+has no later use, so it closes in the cycle after it is written, the first in
+which it could be used. The bench fails above 8 cycles, when an operand is
+issued before its element was written, when any solved element is left
+unmeasured, and when a store word differs from the reference model's
+response.
+
+Clock skew
+----------
+
+``check_skew.tcl`` runs one router session a corner, with only that corner's
+Liberty loaded (``SLOW_LIB_FILES``, ``TYP_LIB_FILES``, ``FAST_LIB_FILES``).
+It reads ``constraints/func.sdc``, propagates the clocks and takes the OCV
+derate back to 1.0. A routed database is extracted, and an unrouted one gets
+placement estimates. The sinks are every register clock pin of clk and all
+four clock pins of each macro (A_CLK, B_CLK, A_BIST_CLK, B_BIST_CLK). Each
+sink's rising arrival goes to ``build/checks/skew_CORNER_sinks.txt``, and the
+skew is the latest minus the earliest. A port register drives a macro input
+through buffers at most, and the lead is the mean arrival of those registers
+minus the mean of the macro's clock pins. A database whose clk port still
+drives more than 64 pins has no tree, and the check fails on it.
+
+IR drop by region
+-----------------
+
+``check_ir_regions.py`` takes each lane's box from the placed ``g_lane[i]``
+instances of the DEF, and the store band and estimate rows from the outlines
+of their macros. Every supply point of the voltage files inside a box counts,
+whatever instance it belongs to. The drop is 1.2 V minus the voltage on VDD
+and the voltage itself on VSS.
+
+Results
+-------
+
+The layout checks ran on ``build/flow`` as the flow left it on 22 December at
+02:05 UTC: ``placed.odb`` of 02:01 and ``cts.odb`` of 02:05, from the netlist
+synthesized at 01:42. The RTL checks ran on commit f663d78 (RTL of 3180329).
+Times are wall clock on four threads.
+
+==================== ===================== ====== ==================================================== =======
+check                ran on                result figure                                               time
+==================== ===================== ====== ==================================================== =======
+check-scan           ``cts.odb``           PASS   16 chains of 1,240 or 1,241 flops and one of 81      9 s
+                                                  (chain 15, reg_clk), 18,687 flops, 1,304 cycles
+check-scan           ``placed.odb``        PASS   the same chains and lengths                          9 s
+check-reset-x        RTL                   PASS   no X in 600 clk and 156 reg_clk cycles               1 s
+check-reset-x        ``cts.odb`` netlist   FAIL   scan_out X, see below                                2 s
+check-recurrence     RTL, s02 with t01     PASS   7 cycles worst over 3,968 elements                   1 s
+check-skew           ``cts.odb``           PASS   0.438 ns slow, 0.397 typical, 0.381 fast             6 s
+check-skew           ``placed.odb``        FAIL   no clock tree (the clk port drives 7,788 pins)       1 s
+check-ir-regions     no sign-off IR run    FAIL   ``build/signoff/sepik_smg/ir`` holds no voltage      1 s
+                                                  files
+==================== ===================== ====== ==================================================== =======
+
+- **Scan.** Every chain returned its pattern after exactly its length, on the
+  placed netlist and through the clock tree alike.
+- **Reset.** On the netlist every control output is known from the release
+  except ``scan_out``. Chains 0 to 9 and 12 end on registers without reset
+  (estimate-buffer port and capture registers, estimate queue data, register
+  file request and read data), so their ``scan_out`` is X until those
+  registers load. Chains 8, 9 and 12 clear with the register accesses, and
+  chains 0 to 7 are still X after 600 cycles, since nothing writes the
+  estimate buffers in this run. Ending each chain on a register with a reset
+  in the stitching, or gating ``scan_out`` with ``test_mode`` in the RTL,
+  would clear it.
+- **Recurrence.** In each lane y_0 to y_5 and y_7 come back in 6 cycles
+  (1,736 elements), and y_6 in 7 (248), since the schedule issues the last
+  term of row 7 one beat later. The store matched the model in every word.
+- **Skew.** The macro clock pins run 0.301 ns ahead of their port registers
+  at slow (0.245 to 0.366 by macro), 0.199 at typical and 0.140 at fast,
+  against the planned 0.3 ns. The 18,670 sinks are the 18,638 register and
+  macro clock pins that the timer lists for clk and the 32 BIST clock pins.
+- **IR.** Until a whole sign-off run exists we tried the check on the
+  vectorless analysis of ``flow/ir.tcl`` on the same placement, written in
+  sign-off's format with VDD moved from 1.08 V to 1.2 V. It passed at 1.229%
+  (14.75 mV on VDD, at the lane 1 Gram clock gate). Each lane's cells spread
+  over most of the die in this placement (lane 0 spans 356 to 2,853 um by 11
+  to 1,799 um), so the two lane boxes overlap and read nearly alike.
+
+Each check was also seen to fail on a doctored copy in ``build/checks``:
+
+=================== ================================================= ===================================================
+check               doctored input                                    result
+=================== ================================================= ===================================================
+check-scan          ``placed.odb`` with the SCE pin of the 600th      chain 3 FAIL, 65 of 65 bits wrong from cycle 1240
+                    flop of chain 3 on an undriven net
+check-reset-x       ``smg_gram_out.sv`` without the reset of          gram_last X in 600 samples, FAIL
+                    ``gram_last``
+check-recurrence    ``smg_whitener.sv`` with the last term of row 7   worst 12 cycles, 1,379 store words wrong, FAIL
+                    moved from beat 11 to beat 16
+check-skew          a trial tree built without a skew bound           0.953 ns slow and 0.655 typical, FAIL (0.496 fast)
+check-ir-regions    the trial voltage files with every drop times     lanes at 1.844% on VDD, FAIL
+                    1.5, and a copy without the Voltage column        cannot read the IR files, FAIL
+=================== ================================================= ===================================================
+
+Not checked yet: the extraction branch of the skew check, which waits for a
+routed database, and every check on ``final.odb``.
