@@ -106,7 +106,10 @@ def main():
             handle.write("".join(str(patterns[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
     command = shlex.split(args.sim) + [f"+pattern={pattern_file}", f"+cycles={cycles}"]
     start = time.time()
-    run = subprocess.run(command, capture_output=True, text=True)
+    try:
+        run = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        fail(f"the simulator did not start: {error}")
     with open(f"{args.work}/scan_sim.log", "w") as handle:
         handle.write(run.stdout + run.stderr)
     seen = {}

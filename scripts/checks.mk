@@ -62,7 +62,7 @@ check-recurrence:
 	@mkdir -p $(CHECK_DIR)
 	@printf '%s\n' $(RECURRENCE_FILES) tests/recurrence/recurrence_tb.sv > $(CHECK_DIR)/recurrence.f
 	@$(PYTHON) scripts/run_bench.py check-recurrence $(CHECK_DIR)/recurrence.log \
-	  --sim '$(call SIM_RUN,$(CHECK_DIR)/recurrence.f,recurrence_tb) $(RECURRENCE_CASE)'
+	  --sim '$(call SIM_RUN,$(CHECK_DIR)/recurrence.f,recurrence_tb)' --plusargs $(RECURRENCE_CASE)
 
 # CLOCK SKEW
 SKEW_LIMIT ?= 0.6

@@ -12,13 +12,18 @@ def main():
     parser.add_argument("name", help="check name for the result line")
     parser.add_argument("log")
     parser.add_argument("--sim", default="", help="simulator command line")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="arguments for the bench")
     args = parser.parse_args()
 
     if not args.sim.strip():
         print(f"{args.name}: FAIL, no simulator command given")
         return 1
     start = time.time()
-    run = subprocess.run(shlex.split(args.sim), capture_output=True, text=True)
+    try:
+        run = subprocess.run(shlex.split(args.sim) + args.plusargs, capture_output=True, text=True)
+    except OSError as error:
+        print(f"{args.name}: FAIL, the simulator did not start: {error}")
+        return 1
     seconds = time.time() - start
     with open(args.log, "w") as handle:
         handle.write(run.stdout + run.stderr)

@@ -132,6 +132,8 @@ module reset_tb;
   // Both resets are low from time 0 and are released on a falling edge of
   // their own clock, the core reset first.
   initial begin
+    automatic string names = "";
+
     repeat (8) @(negedge reg_clk);
     @(negedge clk) rst_n = 1'b1;
     core_checking = 1'b1;
@@ -151,9 +153,10 @@ module reset_tb;
     if (unknown.num() == 0)
       $display("RESULT PASS, no X on the control outputs in %0d clk and %0d reg_clk cycles after reset, %0d register accesses",
                core_samples, reg_samples, accesses);
-    else
-      $display("RESULT FAIL, X on %0d control outputs in %0d clk and %0d reg_clk cycles after reset",
-               unknown.num(), core_samples, reg_samples);
+    else begin
+      foreach (unknown[name]) names = {names, names == "" ? "" : ", ", name};
+      $display("RESULT FAIL, X on %s in %0d clk and %0d reg_clk cycles after reset", names, core_samples, reg_samples);
+    end
     $finish;
   end
 
