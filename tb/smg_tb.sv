@@ -1502,6 +1502,21 @@ module smg_tb;
     // the bank of the open timeslot is refused when idle as well
     expect_code_write(code_address(bind_bank[parity], 3), 32'h0000_0007, REFUSED);
     expect_flags(6'h01);
+    clear_flags();
+
+    // a stale carrier-slot alone keeps the closed timeslot's bank busy, from its first beat
+    first = slots_started;
+    gap_percent = 92;
+    send(4, !parity);
+    wait_started(first + 1);
+    check_status();
+    expect_code_write(code_address(bind_bank[!parity], 7), 32'h0000_0009, REFUSED);
+    if (slot_loaded_cycle[first] != 0)
+      note("the stale carrier-slot was loaded before the write");
+    expect_flags(6'h21);
+    clear_flags();
+    gap_percent = 0;
+    final_checks();
   endtask
 
   // TEST: CORE RESET
