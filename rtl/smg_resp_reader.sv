@@ -149,8 +149,10 @@ module smg_resp_reader
   assign antenna = phase + ANTENNA_OFFSET;
 
   always_ff @(posedge clk) begin
-    if (pending[READ_LATENCY-1]) begin
-      group[48*antenna+:48] <= {odd_tail ? 24'd0 : rr_rd_data[47:24], rr_rd_data[23:0]};
+    for (int word = 0; word < 8; word++) begin
+      if (pending[READ_LATENCY-1] && antenna == 3'(word)) begin
+        group[48*word+:48] <= {odd_tail ? 24'd0 : rr_rd_data[47:24], rr_rd_data[23:0]};
+      end
     end
   end
 
