@@ -1,7 +1,9 @@
 # LANDING CHECKS
 # Each step runs even when an earlier one failed, so one landing shows every
 # miss; the last line counts them.
-CI_STEPS = model-test cases-check signoff-function flow check-floorplan early
+-include scripts/checks.mk
+
+CI_STEPS = model-test cases-check signoff-function flow check-floorplan early check-scan check-reset-x check-recurrence
 
 .PHONY: ci signoff-function $(addprefix ci-,$(CI_STEPS))
 
