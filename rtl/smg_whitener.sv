@@ -207,6 +207,7 @@ module smg_whitener
   logic [1:0] issue_buffer;
   logic signed [FACTOR_BITS-1:0] issue_l_re;
   logic signed [FACTOR_BITS-1:0] issue_l_im;
+  logic [2*SOLVED_BITS-1:0] issue_operand;   // y_j, loaded under OPERAND SELECT
 
   assign operation = schedule(beat);
   assign factor_index = row_start(operation.row) + 5'(operation.column);
@@ -246,8 +247,8 @@ module smg_whitener
   logic signed [6:0] operand_re_low;
   logic signed [6:0] operand_im_low;
 
-  assign operand_re = results[issue_slot][issue_column][SOLVED_BITS-1:0];
-  assign operand_im = results[issue_slot][issue_column][2*SOLVED_BITS-1:SOLVED_BITS];
+  assign operand_re = issue_operand[SOLVED_BITS-1:0];
+  assign operand_im = issue_operand[2*SOLVED_BITS-1:SOLVED_BITS];
   assign operand_re_high = operand_re[11:6];
   assign operand_im_high = operand_im[11:6];
   assign operand_re_low = {1'b0, operand_re[5:0]};
@@ -479,8 +480,30 @@ module smg_whitener
     return value[SOLVED_BITS-1:0];
   endfunction
 
+  logic [2*SOLVED_BITS-1:0] rounded;
+
+  assign rounded = {saturate_12(scaled_im), saturate_12(scaled_re)};
+
   always_ff @(posedge clk) begin
-    if (scaled_valid) results[scaled_slot][scaled_row] <= {saturate_12(scaled_im), saturate_12(scaled_re)};
+    if (scaled_valid) results[scaled_slot][scaled_row] <= rounded;
+  end
+
+  // OPERAND SELECT
+  // The multiplier operand is picked a cycle ahead into a register. A y rounded in that
+  // cycle reaches its result slot only at the end of it, so it is taken from the round
+  // stage instead, and the recurrence stays at six cycles.
+  logic       select_slot;
+  logic [2:0] select_column;
+  logic       select_bypass;
+
+  assign select_slot = parity ^ operation.stage;
+  assign select_column = operation.column;
+  assign select_bypass = scaled_valid && scaled_slot == select_slot && scaled_row == select_column;
+
+  always_ff @(posedge clk) begin
+    if (operation.valid && stage_valid[operation.stage]) begin
+      issue_operand <= select_bypass ? rounded : results[select_slot][select_column];
+    end
   end
 
   assign solved_valid = scaled_valid;
