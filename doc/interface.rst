@@ -143,11 +143,18 @@ FLAGS.TAG and runs with the bank bound to its tag.
 Requests that meet in one ``clk`` cycle:
 
 - a strobe and a commit: the strobe acts on the state before the commit, so the
-  commit waits for the next strobe;
-- a strobe and a code register write: the strobe does not change whether a bank
-  is busy, so the order does not matter;
+  commit waits for the next strobe; if a commit was pending, the strobe
+  completes it and the new commit is accepted;
+- a strobe and a code register write: the write is judged on the state before
+  the strobe, so a bank that the strobe frees (the bank of the previous
+  timeslot, once no parity is bound to it) is still refused in that cycle;
+- a strobe and the first beat of a carrier-slot: the strobe acts first, so the
+  carrier-slot's tag is judged against the new parity and takes the new
+  binding;
 - a commit and the first beat of a carrier-slot: the carrier-slot takes the
   binding before the commit, which only acts at a strobe;
+- a code register write and the first beat of a carrier-slot: the starting
+  carrier-slot already counts, so a write to its bank is refused;
 - a register write and the last beat of a carrier-slot in flight that frees the
   bank: the write is judged on the state before the beat, so it is refused.
 
@@ -210,7 +217,7 @@ Every access acts once, in the ``clk`` domain, when the core takes the request,
 between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 Registers (word addresses; reserved addresses read 0 and ignore writes; a write
-to a read-only field does nothing):
+to a read-only field does nothing; bits not named below read 0):
 
 ============ ========= ====== ===================================================================
 address      name      access content
@@ -289,7 +296,8 @@ taken before the reset are lost. On the register side, ``reg_ack`` keeps
 changing only on ``reg_clk``. A request that the core has not acknowledged when
 the reset comes is held and acts once after the core comes out of reset. A
 request whose acknowledge was already on its way when the reset came may instead
-complete with the result from before the reset; its effect was then cleared by
+complete with the result from before the reset, with ``reg_ack`` rising within
+four ``reg_clk`` edges of the reset's assertion; its effect was then cleared by
 the reset. ``reg_rdata`` is not cleared by ``rst_n``.
 
 ``reg_rst_n`` alone: the register side drops ``reg_ack`` and forgets the request
