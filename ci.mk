@@ -3,7 +3,7 @@
 # miss; the last line counts them.
 -include scripts/checks.mk
 
-CI_STEPS = model-test cases-check signoff-function flow check-floorplan early check-scan check-reset-x check-recurrence
+CI_STEPS = model-test cases-check signoff-function flow check-floorplan early check-scan check-reset-x check-recurrence check-assertions
 
 .PHONY: ci signoff-function $(addprefix ci-,$(CI_STEPS))
 

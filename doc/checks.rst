@@ -189,3 +189,20 @@ check-ir-regions    the trial voltage files with every drop times     lanes at 1
 
 Not checked yet: the extraction branch of the skew check, which waits for a
 routed database, and every check on ``final.odb``.
+
+Assertions
+----------
+
+``make check-assertions`` runs every testbench run again in the four-state
+simulator, where the RTL's concurrent assertions are live: no macro port gets
+two requests in a cycle, the whitening recurrence bound, the estimate skid
+buffer never overflows, no beat is taken during a BIST hold, ``reg_ack`` never
+rises while the core is in reset, and the ports are quiet in reset. The sign-off
+bench build runs without them. A run fails on any assertion failure, a
+simulator error or a last line other than BENCH PASS.
+
+On the RTL at this commit all nine runs passed with no assertion failure (16 s
+on four threads). A copy of ``smg_est_buffer.sv`` with the single-request
+assertion inverted failed every run, as it should. The testbench now holds both
+resets low from time zero, since an assertion sampled at the first edge saw an
+unreset design.

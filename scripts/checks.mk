@@ -11,7 +11,7 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-CHECKS = check-scan check-reset-x check-recurrence check-skew check-ir-regions
+CHECKS = check-scan check-reset-x check-recurrence check-assertions check-skew check-ir-regions
 
 .PHONY: checks $(CHECKS)
 
@@ -88,3 +88,12 @@ IR_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 
 check-ir-regions:
 	@$(PYTHON) scripts/check_ir_regions.py $(IR_DIR) $(IR_DEF)
+
+# ASSERTIONS
+# Every testbench run again in the four-state simulator, with the RTL's
+# assertions (single macro requests, recurrence, quiet ports in reset) live.
+check-assertions:
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) tb/smg_tb.sv > $(CHECK_DIR)/assertions.f
+	@$(PYTHON) scripts/check_assertions.py --work $(CHECK_DIR) \
+	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/assertions.f,smg_tb)'

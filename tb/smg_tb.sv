@@ -57,8 +57,8 @@ module smg_tb;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic reg_rst_n = 1'b1;
+  logic rst_n = 1'b0; // reset from time zero, so no assertion samples an unreset design
+  logic reg_rst_n = 1'b0;
 
   // DUT PORTS
   logic est_valid = 1'b0;
