@@ -1,10 +1,15 @@
 include = "signoff/sepik_smg.limits.toml"
 design = "design.json"
+patience = 2
+
+# The flow's results; a copy of them can be judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
