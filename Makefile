@@ -1,6 +1,7 @@
 THREADS ?= 8
 FLOW_DIR ?= build/flow
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 PARAMETERS ?=
 
 include tools/tools.mk
@@ -29,9 +30,9 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan place picture ir check-floorplan early clean-flow
+.PHONY: flow synth floorplan place cts route finish eco picture ir check-floorplan early clean-flow
 
-flow: place
+flow: finish
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/common.sdc $(SDC_FILE)
@@ -50,17 +51,55 @@ floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),CORE_UTILIZATION=$(CORE_UTILIZATION) $(PYTHON) flow/floorplan.py && $(PYTHON) flow/pins.py && $(PNR_RUN) flow/floorplan.tcl)
 
 # PLACEMENT
-PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.mk flow/place.tcl flow/read_design.tcl \
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.mk flow/place.tcl flow/read_design.tcl flow/route_layers.tcl \
   flow/scan.py flow/report_modes.tcl constraints/common.sdc $(SDC_FILES)
 
 MODES = func shift bist
 
 place: floorplan
-	$(call stage,place,$(PLACE_INPUTS),$(PNR_RUN) flow/place.tcl && for mode_name in $(MODES); do MODE=$$mode_name $(PNR_RUN) flow/report_modes.tcl || exit 1; done)
+	$(call stage,place,$(PLACE_INPUTS),$(PNR_RUN) flow/place.tcl && for mode_name in $(MODES); do STAGE=place MODE=$$mode_name $(PNR_RUN) flow/report_modes.tcl || exit 1; done)
+
+# CLOCK TREE
+CTS_INPUTS = $(FLOW_DIR)/placed.odb flow/settings.mk flow/cts.tcl flow/read_design.tcl flow/route_layers.tcl \
+  flow/reset_nets.tcl flow/repair_modes.tcl flow/clock_report.tcl constraints/common.sdc $(SDC_FILE)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(PNR_RUN) flow/cts.tcl)
+
+# ROUTING
+ROUTE_INPUTS = $(FLOW_DIR)/cts.odb flow/settings.mk flow/route.tcl flow/read_design.tcl flow/route_layers.tcl flow/congestion.py \
+  flow/reset_nets.tcl flow/repair_modes.tcl constraints/common.sdc $(SDC_FILE)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(PNR_RUN) flow/route.tcl && $(PYTHON) flow/congestion.py \
+	  $(FLOW_DIR)/reports/route_congestion.rpt $(FLOW_DIR)/floorplan.json > $(FLOW_DIR)/reports/route_congestion_regions.txt)
+
+# ECO
+# A round of repair on the routed design, rerouting only what it touched.
+ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/eco.tcl flow/read_design.tcl flow/route_layers.tcl \
+  flow/reset_nets.tcl flow/repair_modes.tcl constraints/common.sdc $(SDC_FILE)
+
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(PNR_RUN) flow/eco.tcl)
+
+# FINISH
+# Checks, timing of every mode on extracted wires, the hand-off DEF and
+# netlist, the GDS and the picture. FINISH_FROM=route skips the ECO round.
+FINISH_FROM ?= eco
+export FINISH_FROM
+FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).odb flow/settings.mk flow/finish.tcl flow/report_modes.tcl flow/read_design.tcl \
+  flow/clock_report.tcl flow/gds.py flow/picture.tcl constraints/common.sdc $(SDC_FILES)
+
+finish: $(FINISH_FROM)
+	$(call stage,finish,$(FINISH_INPUTS),FINISH_FROM=$(FINISH_FROM) $(PNR_RUN) flow/finish.tcl \
+	  && for mode_name in $(MODES); do STAGE=final MODE=$$mode_name $(PNR_RUN) flow/report_modes.tcl || exit 1; done \
+	  && $(KLAYOUT_PYTHON) flow/gds.py && PICTURE_DEF=$(FLOW_DIR)/final.def $(MAKE) --no-print-directory picture)
 
 # VIEWS AND CHECKS
+PICTURE_DEF ?= $(FLOW_DIR)/placed.def
+
 picture:
-	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 ir:
 	$(PNR_RUN) flow/ir.tcl > $(FLOW_DIR)/logs/ir.log 2>&1; tail -20 $(FLOW_DIR)/logs/ir.log

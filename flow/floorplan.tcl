@@ -20,6 +20,21 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # MACROS
 source flow/macros.tcl
 
+# STREET DENSITY
+# Cells in the street stretches beside the store rows are held to a lower
+# density, to leave Metal2 and Metal4 to the nets that cross the rows there.
+foreach box $streets {
+    create_blockage -region $box -max_density $::env(STREET_DENSITY)
+}
+
+# CHANNEL MIDDLES
+# Soft blockages keep the placer's cells out of the middle of each store
+# channel, which the wires between the macros and the streets need. Repair
+# buffers may still go there.
+foreach box $channel_middles {
+    create_blockage -region $box -soft
+}
+
 # PINS
 source $::env(FLOW_DIR)/pins.tcl
 

@@ -65,7 +65,7 @@ proc index_vias {net} {
             if {![$box isVia]} continue
             lassign [$box getViaXY] x y
             set layers [lmap shape [$box getViaBoxes] { [$shape getTechLayer] getName }]
-            dict lappend via_index [$net getName] [expr {$x / 20000}] [list $box $x $y $layers]
+            lappend via_index([$net getName],[expr {$x / 20000}]) [list $box $x $y $layers]
         }
     }
 }
@@ -73,10 +73,9 @@ proc index_vias {net} {
 proc vias_in {net x0 y0 x1 y1 layer} {
     upvar #0 via_index via_index destroyed destroyed
     set found {}
-    set columns [dict get $via_index [$net getName]]
     for {set column [expr {$x0 / 20000}]} {$column <= $x1 / 20000} {incr column} {
-        if {![dict exists $columns $column]} continue
-        foreach entry [dict get $columns $column] {
+        if {![info exists via_index([$net getName],$column)]} continue
+        foreach entry $via_index([$net getName],$column) {
             lassign $entry box x y layers
             if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 || [info exists destroyed($box)]} continue
             if {[$layer getName] in $layers} { lappend found $box }
@@ -106,7 +105,7 @@ proc cut_stripe {box from to} {
 }
 
 proc add_bar {rail y0} {
-    upvar #0 block block top_layer top_layer metal5 metal5 bar_width bar_width
+    upvar #0 block block tech tech top_layer top_layer metal5 metal5 bar_width bar_width
     upvar #0 top_clearance top_clearance metal5_clearance metal5_clearance
     set net [$block findNet $rail]
     set other [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]]
@@ -138,6 +137,11 @@ proc add_bar {rail y0} {
         foreach via [vias_in $other $x0 $from $x1 $to $top_layer] { remove_via $via }
         cut_stripe $strap $from $to
         odb::dbSBox_create [lindex [$other getSWires] 0] $metal5 $x0 $jumper_low $x1 $jumper_high STRIPE
+
+        # The rail stacks under the jumper lose their single Metal4 cut, which
+        # a Metal5 shape that wide would need doubled.
+        set via4 [$tech findLayer Via4]
+        foreach via [vias_in $other $x0 $jumper_low $x1 $jumper_high $via4] { remove_via $via }
 
         set left [expr {$x0 - $metal5_clearance}]
         set right [expr {$x1 + $metal5_clearance}]

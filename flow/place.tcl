@@ -62,22 +62,7 @@ detailed_placement
 # The buffer trees that repair_design built for the resets stay as they are
 # during timing repair, which otherwise strings dozens of buffers on them and
 # loses the recovery check of the far registers.
-proc reset_tree_nets {} {
-    set nets [dict create]
-    foreach pin [get_pins -hierarchical */RESET_B] {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
-            dict set nets [$net getName] $net
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            }
-            if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
-            set net [[$driver findITerm A] getNet]
-        }
-    }
-    return [dict values $nets]
-}
+source flow/reset_nets.tcl
 set reset_nets [reset_tree_nets]
 foreach net $reset_nets { $net setDoNotTouch 1 }
 puts "reset trees: [llength $reset_nets] nets held"
@@ -105,4 +90,5 @@ write_db $flow_dir/placed.odb
 write_def $flow_dir/placed.def
 
 # CONGESTION
+source flow/route_layers.tcl
 global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt

@@ -28,9 +28,15 @@ export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 12.0
 export DIE_AREA_LIMIT = 7000000
-export STORE_CHANNEL = 100
+export STORE_CHANNEL_A = 130
+export STORE_CHANNEL_B = 170
+export ESTIMATE_CHANNEL = 130
+export ESTIMATE_STREET = 200
 export SOUTH_STRIP = 120
+export STREET_DENSITY = 50
+export PIN_BAND = 40
 export MACRO_PLACE_HALO = 10 10
+export MACRO_PAIR_GAP = 2.0
 export MACRO_PIN_HALO = 4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -49,3 +55,25 @@ export PDN_BAR_WIDTH = 15.0
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
+
+# CLOCK TREE
+# Skew counts the macro clock pins, which lead the registers by
+# MACRO_CLOCK_LEAD; the limit is 0.6 ns, less a reserve for routing.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.4
+export MACRO_CLOCK_LEAD = 0.3
+
+# ROUTING
+# Share of each layer's tracks that global routing leaves to detailed routing
+export ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1
+export GLOBAL_ROUTE_CONGESTION = 0
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 20
+export DETAILED_ROUTE_ITERATIONS = 64
+export DETAILED_ROUTE_SECONDS = 5400
+
+# FILL AND GDS
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)

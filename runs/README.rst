@@ -2,13 +2,15 @@ Runs
 ====
 
 These are the runs of ``sepik_smg`` that decided something. Each was made
-with ``make`` from the commit it names, on 8 threads, and its figures come
-from the reports in ``build/flow/reports``. Timing is at the slow corner with
-ideal clocks, 5% OCV and 0.2 ns setup uncertainty, after placement and setup
-repair; hold at ideal clocks is shown only as a marker for the clock tree
-stage. No run has been routed, so there is no DRC count. Overflow is the
-share of the die over global routing capacity and the worst demand, from a
-global route made after placement only to measure it.
+with ``make`` on 8 threads, and its figures come from the reports in
+``build/flow/reports``. Timing is at the slow corner with 5% OCV and 0.2 ns
+setup uncertainty. After placement it is taken with ideal clocks, and hold
+there is shown only as a marker for the clock tree stage. After routing it
+is taken on extracted wires behind the tree, and hold is the worst of both
+corners. Overflow is the share of the die over global routing capacity and
+the worst demand; after placement it comes from a global route made only to
+measure it, after routing from the route itself. DRC is the router's count
+of markers after detailed routing.
 
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 run    RTL      stage      WNS func  TNS func hold     overflow         DRC   area
@@ -18,12 +20,19 @@ run 1  4 lanes  placement  -0.338    -5.247   -0.684   14%, peak 331%   n/a   5.
 run 2  4 lanes  placement  -0.122    -1.432   -0.691   17%, peak 400%   n/a   5.39 mm2, 69%
 run 3  2 lanes  placement  -0.116    -0.880   -0.671   15%, peak 229%   n/a   4.06 mm2, 69%
 run 4  2 lanes  placement  -0.145    -4.690   -0.711   17%, peak 229%   n/a   4.07 mm2, 69%
+run 5  2 lanes  placement  0.000     0.000    -0.692   14%, peak 212%   n/a   4.05 mm2, 69%
+run 6  2 lanes  placement  0.000     0.000    -0.694   11%, peak 213%   n/a   4.07 mm2, 69%
+run 7  2 lanes  placement  -1.889    n/a      n/a      not measured     n/a   70.5%
+run 8  2 lanes  placement  0.000     0.000    -0.735   11%, peak 233%   n/a   4.04 mm2, 68%
+run 9  2 lanes  placement  -0.145    -0.659   -0.725   11%, peak 212%   n/a   4.06 mm2, 69%
+run 10 2 lanes  placement  -0.059    -0.059   -0.666   9%, peak 145%    n/a   4.08 mm2, 69%
+run 10 2 lanes  routed     -0.649    -29.700  0.043    8%, peak 149%    5,779 4.18 mm2, 71%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Times are in ns. Area is cells and macros as placed, and the share of the
 core they fill. The bist mode reads as func in every run, and shift passes
 with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
-15.14).
+15.14, run 10 routed: 15.19).
 
 - ``synth-01-first-counts.rst``: cells and flops for LANES 2 to 5 and by
   unit, and the reset inputs named in synthesis.
@@ -32,6 +41,12 @@ with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
 - ``place-02-estimate-street.rst``: runs 2 and 3, routing congestion and the
   east street in the estimate rows.
 - ``ir-01-vectorless.rst``: the first IR estimate of the grid, on run 3.
+- ``place-03-estimate-block.rst``: runs 4 to 8, the nets that cannot cross
+  the estimate rows, and the estimate block that replaced them.
+- ``place-04-channel-middles.rst``: runs 7 to 10, the density cap that broke
+  the store reads, the channel middles and the 200 um estimate street.
+- ``route-01-first-route.rst``: run 10 through routing, the grid's DRC
+  markers and the timing after the tree.
 
 Runs 1 and 2 placed four lanes at 62% with the die limit lifted on the
 command line (``DIE_AREA_LIMIT=8000000``), since that netlist gives a 7.95 mm2
@@ -44,9 +59,17 @@ worst path is in the whitener, from ``u_whitener.results[0][37]`` through the
 operand select and the multiplier into ``partial_ii_low[19]`` (28 cells,
 -0.145 ns); the SRAM read captures follow at -0.116 ns.
 
-Run 3 as placed:
+Runs 5 to 10 rebuilt the floorplan from the router's congestion report (see
+the records above). Overflow in runs 5, 6 and 8 to 10 is read with
+global-route layer adjustments, so it is not comparable with runs 1 to 4. The
+RTL changed under them (the bus inputs are now registered at their pins).
+Run 7 was stopped after placement. Run 10 was routed with the global route's
+overflow allowed and without the ECO round (``make finish FINISH_FROM=route
+GLOBAL_ROUTE_CONGESTION=1``).
 
-.. image:: images/place-03-placed.png
+Run 10 as routed (supply nets hidden):
+
+.. image:: images/route-10-layout.png
 
 Floorplan check
 ---------------

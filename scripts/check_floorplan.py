@@ -114,12 +114,14 @@ def main():
     macros = {name: place for name, place in components.items() if place[0] in (STORE, ESTIMATE)}
     check(len([1 for place in macros.values() if place[0] == STORE]) == 16, "not 16 store macros")
     check(len([1 for place in macros.values() if place[0] == ESTIMATE]) == 8, "not 8 estimate macros")
-    for master, expected in ((STORE, ["N", "FS", "N", "FS"]), (ESTIMATE, ["FS", "N"])):
+    # Rows from the north: the store in four rows of four, the estimate block
+    # in four rows of two.
+    for master, expected, per_row in ((STORE, ["N", "FS", "N", "FS"], 4), (ESTIMATE, ["FS", "N", "FS", "N"], 2)):
         heights = sorted({place[2] for place in macros.values() if place[0] == master}, reverse=True)
         check(len(heights) == len(expected), f"{master}: {len(heights)} rows, planned {len(expected)}")
         for row, (height, orient) in enumerate(zip(heights, expected)):
             members = [name for name, place in macros.items() if place[0] == master and place[2] == height]
-            check(len(members) == 4, f"{master} row {row + 1} holds {len(members)} macros")
+            check(len(members) == per_row, f"{master} row {row + 1} holds {len(members)} macros")
             for name in members:
                 check(macros[name][3] == orient, f"{name} is {macros[name][3]}, row {row + 1} wants {orient}")
     store_bottom = min(place[2] for place in macros.values() if place[0] == STORE)

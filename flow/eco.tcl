@@ -1,0 +1,53 @@
+source flow/read_design.tcl
+read_db $::env(FLOW_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source flow/repair_modes.tcl
+set_propagated_clock [all_clocks]
+source $::env(SETRC_FILE)
+source flow/route_layers.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+with_output_to_variable before {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+}
+puts $before
+
+# REPAIR
+# One round on the routed design: fillers out, setup and hold repaired on
+# the extracted wires, the touched nets rerouted, fillers back. The reset
+# trees stay held as in the earlier stages.
+source flow/reset_nets.tcl
+set reset_nets [reset_tree_nets]
+foreach net $reset_nets { $net setDoNotTouch 1 }
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+foreach net $reset_nets { $net setDoNotTouch 0 }
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -droute_time_limit $::env(DETAILED_ROUTE_SECONDS)
+check_antennas -report_file $reports/eco_antennas.txt
+
+# RESULTS
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+with_output_to_variable after {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+}
+set file [open $reports/eco_summary.txt w]
+puts $file "before\n$before\nafter\n$after"
+close $file
+write_db $flow_dir/eco.odb
+write_def $flow_dir/eco.def

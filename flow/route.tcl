@@ -1,0 +1,63 @@
+source flow/read_design.tcl
+read_db $::env(FLOW_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source flow/repair_modes.tcl
+set_propagated_clock [all_clocks]
+source $::env(SETRC_FILE)
+source flow/route_layers.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow, unless
+# GLOBAL_ROUTE_CONGESTION allows one for a trial.
+set congestion_options {}
+if {$::env(GLOBAL_ROUTE_CONGESTION)} { set congestion_options -allow_congestion }
+global_route {*}$congestion_options -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING REPAIR
+# Wires are now those of the global route. The reset trees stay held.
+source flow/reset_nets.tcl
+set reset_nets [reset_tree_nets]
+foreach net $reset_nets { $net setDoNotTouch 1 }
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+foreach net $reset_nets { $net setDoNotTouch 0 }
+
+# ANTENNAS
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -global_routing
+with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_design_area
+}
+set file [open $reports/global_route_summary.txt w]
+puts $file $summary
+close $file
+
+# FILL
+# Fill cells only: decap cells break Metal1 spacing. They go in before
+# detailed routing, which then routes round them.
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -droute_time_limit $::env(DETAILED_ROUTE_SECONDS)
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $flow_dir/route.odb
+write_def $flow_dir/route.def
