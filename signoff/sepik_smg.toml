@@ -50,3 +50,28 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
 reason = "each reset is asserted at once and released through its own two-flop synchronizer"
+
+# Register port: the request level and the core's acknowledge cross as levels
+# of a four-phase handshake through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.core_ack", "u_reg_port.request_level"]
+reason = "four-phase handshake levels, each held until the other side answers"
+
+# The request fields are held from acceptance until the acknowledge returns
+# low, and the core loads them only on the first cycle it sees the
+# synchronized request level.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_wdata", "u_reg_port.request_addr"]
+to = ["u_reg_file.taken_write", "u_reg_file.taken_wdata", "u_reg_file.taken_addr"]
+reason = "held request fields, loaded on the synchronized request level"
+
+# The read data is loaded before the acknowledge rises and held until the
+# request falls; the register side loads it when it sees the synchronized
+# acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held read data, loaded on the synchronized acknowledge level"
