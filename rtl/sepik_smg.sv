@@ -39,14 +39,46 @@ module sepik_smg #(
 );
 
   // RESETS
-  logic core_rst_n;
+  // Each region releases rst_n through its own synchronizer, which can sit
+  // next to it, so that no reset tree spans the die. Two first stages can
+  // resolve a release near a clk edge differently, so regions may leave reset
+  // one cycle apart. That cannot take or lose a transfer: a region in reset shows its
+  // neighbours the same levels as an idle one, and the earliest transfer
+  // between regions (a beat counted by the estimate input) reaches its
+  // receiver on the third edge after the sender's release. The lanes, the
+  // store and the outputs wait for starts that need a whole carrier-slot.
+  logic control_rst_n;     // sequencer, register file, banks, BIST
+  logic estimate_rst_n;    // estimate input and buffers
+  logic store_rst_n;
+  logic output_rst_n;      // response reader, Gram and response buses
   logic reg_side_rst_n;
 
-  smg_reset_sync u_core_reset (
+  smg_reset_sync u_control_reset (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(control_rst_n)
+  );
+
+  smg_reset_sync u_estimate_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(estimate_rst_n)
+  );
+
+  smg_reset_sync u_store_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(store_rst_n)
+  );
+
+  smg_reset_sync u_output_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(output_rst_n)
   );
 
   smg_reset_sync u_reg_reset (
@@ -114,7 +146,7 @@ module sepik_smg #(
     .LANES(LANES)
   ) u_reg_file (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(control_rst_n),
     .request_level(request_level),
     .request_write(request_write),
     .request_addr(request_addr),
@@ -148,8 +180,8 @@ module sepik_smg #(
   // STROBE PIN REGISTER
   logic strobe_pin;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       strobe_pin <= 1'b0;
     end else begin
       strobe_pin <= slot_strobe;
@@ -170,7 +202,7 @@ module sepik_smg #(
 
   smg_code_bank u_code_bank (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(control_rst_n),
     .cb_wr_en(cb_wr_en),
     .cb_addr(cb_addr),
     .cb_wdata(cb_wdata),
@@ -222,7 +254,7 @@ module sepik_smg #(
     .LANES(LANES)
   ) u_seq (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(control_rst_n),
     .clear(clear),
     .phase(phase),
     .load_begin(load_begin),
@@ -264,7 +296,7 @@ module sepik_smg #(
     .LANES(LANES)
   ) u_est_in (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(estimate_rst_n),
     .clear(clear),
     .hold(hold),
     .bist_start_ahead(bist_start_ahead),
@@ -296,7 +328,7 @@ module sepik_smg #(
 
   smg_factor_bank u_factor_bank (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(control_rst_n),
     .fb_wr_en(fb_wr_en),
     .fb_wr_bank(fb_wr_bank),
     .fb_wr_beat(fb_wr_beat),
@@ -321,7 +353,7 @@ module sepik_smg #(
 
   smg_bist u_bist (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(control_rst_n),
     .test_mode(test_mode),
     .bist_start(bist_start),
     .idle(idle),
@@ -356,7 +388,7 @@ module sepik_smg #(
     .LANES(LANES)
   ) u_est_buffer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(estimate_rst_n),
     .phase(phase),
     .est_rd_en(est_rd_en),
     .est_rd_addr_a(est_rd_addr_a),
@@ -396,7 +428,7 @@ module sepik_smg #(
     .LANES(LANES)
   ) u_store (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(store_rst_n),
     .phase(phase),
     .write_half(write_half),
     .st_wr_en(st_wr_en),
@@ -429,12 +461,21 @@ module sepik_smg #(
   logic [LANES-1:0]       blk_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_rst_n;
+
+    smg_reset_sync u_lane_reset (
+      .clk(clk),
+      .rst_n_in(rst_n),
+      .test_mode(test_mode),
+      .rst_n_out(lane_rst_n)
+    );
+
     smg_lane #(
       .LANES(LANES),
       .LANE(lane)
     ) u_lane (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(lane_rst_n),
       .test_mode(test_mode),
       .clear(clear),
       .phase(phase),
@@ -490,7 +531,7 @@ module sepik_smg #(
     .LANES(LANES)
   ) u_resp_reader (
     .clk(reader_clk),
-    .rst_n(core_rst_n),
+    .rst_n(output_rst_n),
     .clear(clear),
     .phase(phase),
     .resp_start(resp_start),
@@ -511,7 +552,7 @@ module sepik_smg #(
     .LANES(LANES)
   ) u_gram_out (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(output_rst_n),
     .clear(clear),
     .gram_start(gram_start),
     .gram_count(gram_count),
@@ -529,7 +570,7 @@ module sepik_smg #(
 
   smg_resp_out u_resp_out (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(output_rst_n),
     .clear(clear),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
@@ -543,10 +584,15 @@ module sepik_smg #(
   );
 
   // ASSERTIONS
-  // No bus takes a transfer while the core is in reset.
+  // No bus takes a transfer while its region is in reset.
   quiet_in_reset: assert property (
     @(posedge clk)
-    !core_rst_n |-> !est_ready && !gram_valid && !resp_valid
+    !estimate_rst_n |-> !est_ready
+  );
+
+  quiet_outputs_in_reset: assert property (
+    @(posedge clk)
+    !output_rst_n |-> !gram_valid && !resp_valid
   );
 
 endmodule
