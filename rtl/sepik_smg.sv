@@ -47,7 +47,7 @@ module sepik_smg #(
   // between regions (a beat counted by the estimate input) reaches its
   // receiver on the third edge after the sender's release. The lanes, the
   // store and the outputs wait for starts that need a whole carrier-slot.
-  logic control_rst_n;     // sequencer, register file, banks, BIST
+  logic control_rst_n;     // sequencer, register file, code bank, BIST
   logic estimate_rst_n;    // estimate input and buffers
   logic store_rst_n;
   logic output_rst_n;      // response reader, Gram and response buses
@@ -328,7 +328,6 @@ module sepik_smg #(
 
   smg_factor_bank u_factor_bank (
     .clk(clk),
-    .rst_n(control_rst_n),
     .fb_wr_en(fb_wr_en),
     .fb_wr_bank(fb_wr_bank),
     .fb_wr_beat(fb_wr_beat),

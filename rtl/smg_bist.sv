@@ -183,11 +183,13 @@ module smg_bist (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pipe <= 3'd0;
-      expect_pipe <= 3'd0;
     end else begin
       compare_pipe <= {compare_pipe[1:0], bist_ren};
-      expect_pipe <= {expect_pipe[1:0], bist_data};
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    expect_pipe <= {expect_pipe[1:0], bist_data};
   end
 
   assign bist_compare = compare_pipe[2];

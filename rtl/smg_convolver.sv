@@ -40,7 +40,6 @@ module smg_convolver
   localparam logic [SUM_BITS-1:0] ROUNDING_BIAS = SUM_BITS'(8);
 
   typedef struct packed {
-    logic       valid;
     logic [1:0] chip_a;
     logic [1:0] chip_b;
     logic       tap_b;
@@ -135,10 +134,12 @@ module smg_convolver
   end
 
   // REQUESTS
+  // Only the valid bits are reset and cleared. The other fields are read only
+  // together with their valid bit.
+  logic     pipe_valid [PIPE_STAGES];
   request_t pipe [PIPE_STAGES];
   request_t request;
 
-  assign request.valid = 1'b1;
   assign request.chip_a = chips[2*position_a +: 2];
   assign request.chip_b = chips[2*position_b +: 2];
   assign request.tap_b = second_tap;
@@ -148,16 +149,21 @@ module smg_convolver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < PIPE_STAGES; stage++) pipe[stage] <= '0;
+      for (int stage = 0; stage < PIPE_STAGES; stage++) pipe_valid[stage] <= 1'b0;
     end else if (clear) begin
-      for (int stage = 0; stage < PIPE_STAGES; stage++) pipe[stage] <= '0;
+      for (int stage = 0; stage < PIPE_STAGES; stage++) pipe_valid[stage] <= 1'b0;
     end else begin
-      pipe[0] <= running ? request : '0;
-      for (int stage = 1; stage < PIPE_STAGES; stage++) pipe[stage] <= pipe[stage-1];
+      pipe_valid[0] <= running;
+      for (int stage = 1; stage < PIPE_STAGES; stage++) pipe_valid[stage] <= pipe_valid[stage-1];
     end
   end
 
-  assign rd_en = pipe[0].valid;
+  always_ff @(posedge clk) begin
+    pipe[0] <= request;
+    for (int stage = 1; stage < PIPE_STAGES; stage++) pipe[stage] <= pipe[stage-1];
+  end
+
+  assign rd_en = pipe_valid[0];
 
   always_ff @(posedge clk) begin
     if (running) begin
@@ -173,11 +179,11 @@ module smg_convolver
   logic signed [15:0] tap_b_im;
 
   always_ff @(posedge clk) begin
-    if (pipe[READ_LATENCY].valid) begin
+    if (pipe_valid[READ_LATENCY]) begin
       tap_a_re <= rd_data_a[15:0];
       tap_a_im <= rd_data_a[31:16];
     end
-    if (pipe[READ_LATENCY].valid && pipe[READ_LATENCY].tap_b) begin
+    if (pipe_valid[READ_LATENCY] && pipe[READ_LATENCY].tap_b) begin
       tap_b_re <= rd_data_b[15:0];
       tap_b_im <= rd_data_b[31:16];
     end
@@ -187,6 +193,7 @@ module smg_convolver
   // Each tap is multiplied by j^v as a swap and an optional negation. The negation
   // is an inversion here, and its +1 enters the sum as a carry.
   request_t update;
+  logic update_valid;
   logic [2:0] update_antenna;
   logic signed [SUM_BITS-1:0] ring_re [ANTENNAS];
   logic signed [SUM_BITS-1:0] ring_im [ANTENNAS];
@@ -202,6 +209,7 @@ module smg_convolver
   logic negate_b_im;
 
   assign update = pipe[PIPE_STAGES-1];
+  assign update_valid = pipe_valid[PIPE_STAGES-1];
   assign update_antenna = phase + 3'(LANE) - 3'(PIPE_STAGES - 1);
 
   assign negate_a_re = update.chip_a[0] ^ update.chip_a[1];
@@ -230,7 +238,7 @@ module smg_convolver
   assign base_im = update.first ? ROUNDING_BIAS : ring_im[update_antenna];
 
   always_ff @(posedge clk) begin
-    if (update.valid) begin
+    if (update_valid) begin
       ring_re[update_antenna] <= base_re + term_a_re + term_b_re + SUM_BITS'(negate_a_re) + SUM_BITS'(negate_b_re);
       ring_im[update_antenna] <= base_im + term_a_im + term_b_im + SUM_BITS'(negate_a_im) + SUM_BITS'(negate_b_im);
     end
@@ -251,20 +259,20 @@ module smg_convolver
       bs_valid <= 1'b0;
       bs_chip_end <= 1'b0;
     end else begin
-      bs_valid <= update.valid && update.last;
-      bs_chip_end <= update.valid && update.chip_end;
+      bs_valid <= update_valid && update.last;
+      bs_chip_end <= update_valid && update.chip_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update.valid && update.last) bs_antenna <= update_antenna;
+    if (update_valid && update.last) bs_antenna <= update_antenna;
   end
 
   assign bs_data = {saturate_16(ring_im[bs_antenna][SUM_BITS-1:4]), saturate_16(ring_re[bs_antenna][SUM_BITS-1:4])};
 
   always_comb begin
     busy = running || bs_valid;
-    for (int stage = 0; stage < PIPE_STAGES; stage++) busy = busy || pipe[stage].valid;
+    for (int stage = 0; stage < PIPE_STAGES; stage++) busy = busy || pipe_valid[stage];
   end
 
 endmodule

@@ -1,7 +1,6 @@
 // Two register banks for the covariance factor of a carrier-slot.
 module smg_factor_bank (
   input  logic           clk,
-  input  logic           rst_n,
 
   input  logic           fb_wr_en,
   input  logic           fb_wr_bank,
@@ -22,15 +21,15 @@ module smg_factor_bank (
 
   // WRITE PORT
   // Beats 0 to 6 carry four off-diagonal elements each, beats 7 and 8 four
-  // reciprocals each. Each element sits in its own 32-bit field.
+  // reciprocals each. Each element sits in its own 32-bit field. The banks have
+  // no reset, since every carrier-slot writes all of its bank before the front
+  // end reads it.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar element = 0; element < ELEMENTS; element++) begin : g_element
       localparam int FIELD = 32 * (element % 4);
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          off_diagonal[bank][element] <= '0;
-        end else if (fb_wr_en && fb_wr_bank == 1'(bank) && fb_wr_beat == 4'(element / 4)) begin
+      always_ff @(posedge clk) begin
+        if (fb_wr_en && fb_wr_bank == 1'(bank) && fb_wr_beat == 4'(element / 4)) begin
           off_diagonal[bank][element] <= {fb_wr_data[FIELD+16 +: BITS], fb_wr_data[FIELD +: BITS]};
         end
       end
@@ -39,10 +38,8 @@ module smg_factor_bank (
     for (genvar index = 0; index < RECIPROCALS; index++) begin : g_reciprocal
       localparam int FIELD = 32 * (index % 4);
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          reciprocal[bank][index] <= '0;
-        end else if (fb_wr_en && fb_wr_bank == 1'(bank) && fb_wr_beat == 4'(7 + index / 4)) begin
+      always_ff @(posedge clk) begin
+        if (fb_wr_en && fb_wr_bank == 1'(bank) && fb_wr_beat == 4'(7 + index / 4)) begin
           reciprocal[bank][index] <= fb_wr_data[FIELD +: BITS];
         end
       end
