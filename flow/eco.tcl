@@ -25,6 +25,7 @@ puts $before
 source flow/reset_nets.tcl
 set reset_nets [reset_tree_nets]
 foreach net $reset_nets { $net setDoNotTouch 1 }
+hold_clock_trees 1
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -33,6 +34,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 foreach net $reset_nets { $net setDoNotTouch 0 }
+hold_clock_trees 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \

@@ -29,5 +29,6 @@ puts $file "antenna violations: $antennas\n$summary"
 close $file
 
 # HAND-OFF
+write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog -remove_cells [get_lib_cells $::env(FILL_CELLS)] $flow_dir/final.v

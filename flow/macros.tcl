@@ -31,6 +31,30 @@ dict for {master names} $found {
     if {[llength $names] != $slots} { error "$master: [llength $names] instances for $slots slots" }
 }
 
+# PAIR GAPS
+# The gap between the two macros of a pair is too narrow to route in, so
+# Metal1 to Metal4 are closed there.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set widest [expr {round(2 * [lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+foreach left $placed {
+    foreach right $placed {
+        lassign $left x0 y0 x1 y1
+        lassign $right u0 v0 u1 v1
+        if {$v0 != $y0 || $v1 != $y1 || $u0 <= $x1 || $u0 - $x1 >= $widest} continue
+        foreach layer {Metal1 Metal2 Metal3 Metal4} {
+            create_obstruction -region [lmap value [list $x1 $y0 $u0 $y1] { expr {double($value) / $dbu} }] \
+                -layer $layer
+        }
+    }
+}
+
 # KEEP-OUTS
 # Rows stop MACRO_PLACE_HALO short of a macro's sides and MACRO_PIN_HALO
 # short of its pin and back edges, so capture registers sit at the pins.

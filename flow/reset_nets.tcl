@@ -14,3 +14,20 @@ proc reset_tree_nets {} {
     }
     return [dict values $nets]
 }
+
+
+# The clock trees as built, with their buffers, are held during the repairs
+# after the tree stage. Left free, setup repair on the routed design delayed
+# the capture registers of late SRAM reads, and spent the skew that the next
+# stage and the skew limit need (run 13).
+proc hold_clock_trees {held} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        $net setDoNotTouch $held
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] setDoNotTouch $held
+            }
+        }
+    }
+}

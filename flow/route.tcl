@@ -10,8 +10,8 @@ set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 
 # GLOBAL ROUTE
-# Detailed routing starts only from a global route without overflow, unless
-# GLOBAL_ROUTE_CONGESTION allows one for a trial.
+# A global route that ends with overflow stops the stage, unless
+# GLOBAL_ROUTE_CONGESTION lets detailed routing start from it.
 set congestion_options {}
 if {$::env(GLOBAL_ROUTE_CONGESTION)} { set congestion_options -allow_congestion }
 global_route {*}$congestion_options -congestion_report_file $reports/route_congestion.rpt
@@ -20,10 +20,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING REPAIR
-# Wires are now those of the global route. The reset trees stay held.
+# Wires are now those of the global route. The reset and clock trees stay
+# held.
 source flow/reset_nets.tcl
 set reset_nets [reset_tree_nets]
 foreach net $reset_nets { $net setDoNotTouch 1 }
+hold_clock_trees 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -31,8 +33,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 foreach net $reset_nets { $net setDoNotTouch 0 }
+hold_clock_trees 0
 
 # ANTENNAS
+# Diodes go in after the timing repairs, whose new wires would break the
+# rule again (with the diodes first, run 13 ended with 474 nets over it).
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
 check_placement

@@ -66,7 +66,9 @@ export MACRO_CLOCK_LEAD = 0.3
 # ROUTING
 # Share of each layer's tracks that global routing leaves to detailed routing
 export ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1
-export GLOBAL_ROUTE_CONGESTION = 0
+# The global route still ends with overflow in the store channels, which
+# detailed routing clears (run 10), so detailed routing starts from it.
+export GLOBAL_ROUTE_CONGESTION = 1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 20
 export DETAILED_ROUTE_ITERATIONS = 64

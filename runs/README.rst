@@ -27,12 +27,16 @@ run 8  2 lanes  placement  0.000     0.000    -0.735   11%, peak 233%   n/a   4.
 run 9  2 lanes  placement  -0.145    -0.659   -0.725   11%, peak 212%   n/a   4.06 mm2, 69%
 run 10 2 lanes  placement  -0.059    -0.059   -0.666   9%, peak 145%    n/a   4.08 mm2, 69%
 run 10 2 lanes  routed     -0.649    -29.700  0.043    8%, peak 149%    5,779 4.18 mm2, 71%
+run 11 2 lanes  placement  0.000     0.000    -0.655   9%, peak 170%    n/a   4.07 mm2, 69%
+run 12 2 lanes  placement  -0.305    -13.861  -0.692   30%, peak 1898%  n/a   4.10 mm2, 69%
+run 13 2 lanes  placement  0.000     0.000    -0.668   6%, peak 142%    n/a   4.07 mm2, 69%
+run 13 2 lanes  routed     -1.051    -79.958  -0.035   7%, peak 144%    19    4.20 mm2, 71%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Times are in ns. Area is cells and macros as placed, and the share of the
 core they fill. The bist mode reads as func in every run, and shift passes
 with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
-15.14, run 10 routed: 15.19).
+15.14, run 10 routed: 15.19, run 13 routed: 15.38).
 
 - ``synth-01-first-counts.rst``: cells and flops for LANES 2 to 5 and by
   unit, and the reset inputs named in synthesis.
@@ -47,6 +51,10 @@ with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
   the store reads, the channel middles and the 200 um estimate street.
 - ``route-01-first-route.rst``: run 10 through routing, the grid's DRC
   markers and the timing after the tree.
+- ``place-05-store-readers.rst``: run 12, a region for the Gram units that
+  shut every other cell out of the lane band.
+- ``route-02-grid-and-clock.rst``: runs 11 and 13, the grid after its fix,
+  the antenna order and the clock tree that repair spent.
 
 Runs 1 and 2 placed four lanes at 62% with the die limit lifted on the
 command line (``DIE_AREA_LIMIT=8000000``), since that netlist gives a 7.95 mm2
@@ -65,7 +73,11 @@ global-route layer adjustments, so it is not comparable with runs 1 to 4. The
 RTL changed under them (the bus inputs are now registered at their pins).
 Run 7 was stopped after placement. Run 10 was routed with the global route's
 overflow allowed and without the ECO round (``make finish FINISH_FROM=route
-GLOBAL_ROUTE_CONGESTION=1``).
+GLOBAL_ROUTE_CONGESTION=1``). Run 11 was stopped in detailed routing and run
+12 in the clock tree stage. Run 13 was routed without the ECO round and with
+40 minutes for detailed routing (``make finish FINISH_FROM=route
+DETAILED_ROUTE_SECONDS=2400``); its ``final.def``, ``final.gds``,
+``final.odb`` and ``final.v`` are the ones in ``build/flow``.
 
 Run 10 as routed (supply nets hidden):
 
