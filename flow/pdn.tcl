@@ -105,7 +105,7 @@ proc cut_stripe {box from to} {
 }
 
 proc add_bar {rail y0} {
-    upvar #0 block block tech tech top_layer top_layer metal5 metal5 bar_width bar_width
+    upvar #0 block block tech tech dbu dbu top_layer top_layer metal5 metal5 bar_width bar_width
     upvar #0 top_clearance top_clearance metal5_clearance metal5_clearance
     set net [$block findNet $rail]
     set other [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]]
@@ -143,9 +143,14 @@ proc add_bar {rail y0} {
         set via4 [$tech findLayer Via4]
         foreach via [vias_in $other $x0 $jumper_low $x1 $jumper_high $via4] { remove_via $via }
 
+        # The macro grid's vias are wider than the jumper's clearance, so they
+        # go by their extent rather than their centre.
         set left [expr {$x0 - $metal5_clearance}]
         set right [expr {$x1 + $metal5_clearance}]
-        foreach via [vias_in $net $left $jumper_low $right $jumper_high $metal5] { remove_via $via }
+        set reach [expr {round(3.0 * $dbu)}]
+        foreach via [vias_in $net [expr {$left - $reach}] $jumper_low [expr {$right + $reach}] $jumper_high $metal5] {
+            if {[$via xMax] > $left && [$via xMin] < $right} { remove_via $via }
+        }
         foreach stripe [stripes $net $metal5] {
             if {[$stripe yMax] <= $jumper_low || [$stripe yMin] >= $jumper_high} continue
             if {[$stripe xMax] <= $left || [$stripe xMin] >= $right} continue

@@ -37,8 +37,13 @@ Grid
 
 Of the 5,731 markers on VDD and VSS, 12 are left, all on Metal5 along the
 north bars (y = 1955 to 1987 um): ten spacing markers and two shorts where a
-jumper of one rail meets the other rail's straps near the core's top edge.
-These are still to be traced. The other 7 lie between signal nets: five in
+jumper of one rail meets a via of the other rail. These are the macro grid's
+Via4 from the SRAMs' Metal4 supply pins, 2.8 um wide, which ``pdn.tcl``
+cleared from beside a jumper by their centre, so a via centred just outside
+the 1 um clearance still reached to 0.15 um of the jumper. They now go by
+their extent. On the floorplan of the next netlist no Metal5 shape of one
+rail comes within 0.6 um of the other rail's 273 jumpers; that has not been
+routed yet. The other 7 lie between signal nets: five in
 the 2 um gap between the two macros of a pair at the pin edge of store row
 3 (x = 2217 um), where the router squeezed wires between the macros'
 obstructions, and two at (1924, 1526) um. The pair gaps are now closed to
