@@ -97,3 +97,9 @@ check-assertions:
 	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) tb/smg_tb.sv > $(CHECK_DIR)/assertions.f
 	@$(PYTHON) scripts/check_assertions.py --work $(CHECK_DIR) \
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/assertions.f,smg_tb)'
+
+# ROUTED LAYOUT
+# Router DRC violations, negative slack and antenna violations of the flow's
+# last stage must each stand in the pending list.
+check-flow-results:
+	@$(PYTHON) scripts/check_flow_results.py $(FLOW_DIR)/reports
