@@ -31,6 +31,7 @@ run 11 2 lanes  placement  0.000     0.000    -0.655   9%, peak 170%    n/a   4.
 run 12 2 lanes  placement  -0.305    -13.861  -0.692   30%, peak 1898%  n/a   4.10 mm2, 69%
 run 13 2 lanes  placement  0.000     0.000    -0.668   6%, peak 142%    n/a   4.07 mm2, 69%
 run 13 2 lanes  routed     -1.051    -79.958  -0.035   7%, peak 144%    19    4.20 mm2, 71%
+run 13 2 lanes  ECO        -0.047    -0.097   0.116    n/a              14    4.21 mm2, 71%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Times are in ns. Area is cells and macros as placed, and the share of the
@@ -76,12 +77,14 @@ overflow allowed and without the ECO round (``make finish FINISH_FROM=route
 GLOBAL_ROUTE_CONGESTION=1``). Run 11 was stopped in detailed routing and run
 12 in the clock tree stage. Run 13 was routed without the ECO round and with
 40 minutes for detailed routing (``make finish FINISH_FROM=route
-DETAILED_ROUTE_SECONDS=2400``); its ``final.def``, ``final.gds``,
-``final.odb`` and ``final.v`` are the ones in ``build/flow``.
+DETAILED_ROUTE_SECONDS=2400``). The ECO round then ran on its routed
+database outside make, with 10 minutes for detailed routing, and the finish
+steps after it; those ``final.def``, ``final.gds``, ``final.odb`` and
+``final.v`` are the ones in ``build/flow``.
 
-Run 10 as routed (supply nets hidden):
+Run 13 after the ECO round (supply nets hidden):
 
-.. image:: images/route-10-layout.png
+.. image:: images/route-13-layout.png
 
 Floorplan check
 ---------------

@@ -77,4 +77,31 @@ through the rotation multiplexers into the Gram units, and put the skew at
 hold the clock nets and their buffers (``hold_clock_trees`` in
 ``reset_nets.tcl``), as they hold the reset trees.
 
-Not yet run with these fixes: the whole flow, the ECO round, and sign-off.
+ECO round
+---------
+
+``eco.tcl`` then ran once on run 13's routed database, outside make and
+with 10 minutes for detailed routing (``DETAILED_ROUTE_SECONDS=600``), and
+the finish steps after it. On extracted wires it resized 105 cells for
+setup, among them the AND-OR gate above, and added 1,300 hold buffers for
+the 0.1 ns margin:
+
+=========================== =============== ===============
+figure (func)               run 13 routed   after the ECO
+=========================== =============== ===============
+WNS / TNS slow              -1.051 / -79.96 -0.047 / -0.097
+reset recovery slow         -0.337          +0.013
+worst hold (fast)           -0.035          +0.116
+router markers              19              14
+antenna nets                474             471
+skew with the macro pins    1.044 ns        1.046 ns
+=========================== =============== ===============
+
+The worst path left is a store write from the whitener's results into
+``g_lane[0].u_lane.u_front_end.st_wr_data[19]`` (-0.047 ns). The bist mode
+reads the same, and shift meets setup by 15.37 ns and hold by 0.116 ns. The
+ECO holds the clock trees, so the skew stays as routing left it, and it
+does not repair antennas. These files are the ones in ``build/flow``.
+
+Not yet run with these fixes: the whole flow with the held clock trees, the
+antenna order and the closed pair gaps, and sign-off.
