@@ -105,7 +105,9 @@ yet" marks a cover that belongs to a later stage of the flow.
      - The estimate cluster ran past the west third of the south edge, under
        the clock and the first Gram bits.
      - minor
-     - Estimate rows moved south and split around a central street.
+     - Estimate rows moved south and split around a central street; the
+       routed layout later gathered them into a block at the west end, over
+       the estimate pins.
      - the floorplan check script; the placed congestion map
    * - S1
      - The last carriers of timeslot T load after the strobe of T+1 and would

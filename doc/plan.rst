@@ -434,25 +434,32 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle holding the synthesized cells and the macros at
-62% utilization. At two lanes the core is 2976.00 x 1984.50 um and the die
-3000.00 x 2007.18 um (6.02 mm2). The floorplan follows the data flow:
+62% utilization. At two lanes the core is 2980.32 x 1988.28 um and the die
+3004.32 x 2010.96 um (6.04 mm2, layout run 13). The floorplan follows the data flow:
 
 - **Store band, north.** Four rows of four store macros. Rows 1 (R0, pins
   south) and 2 (MX, pins north) face store channel A; row 3 (R0) sits back to
   back with row 2 and faces channel B with row 4 (MX). Half 0 is rows 1 and 2,
   half 1 rows 3 and 4. Each row splits two and two around a central street,
-  with side streets at both ends. The channels hold the port and capture
+  with side streets at both ends. Channel A is 130 um high and channel B, which
+  also carries half 0's read data toward the lanes, 170 um. The channels hold the port and capture
   registers and the rotation multiplexers of their eight macros.
 - **Lane band, middle.** The lanes side by side, each with its Gram unit toward
   the store streets and its front end toward the estimate rows; the register
   port, register file, sequencer and BIST engine at the west end, next to their
   pins.
-- **Estimate rows, south.** Row E2 (MX) faces the lane band; row E1 (R0) sits
-  back to back with it and faces the south strip, where the estimate bus lands.
-  Both split around a central street and end at an east side street that
-  takes the response data down to the south strip.
-- **Pins.** South edge, west to east: ``est_*``, ``clk`` and ``rst_n``,
-  ``gram_*``, ``resp_*``, bit 0 westmost. West edge: register port,
+- **Estimate block, south-west.** The eight estimate buffers form a block of
+  four rows of two at the west end, over the estimate pins: E1 (R0) faces the
+  south strip, E2 (MX) sits back to back with it, E3 (R0) and E2 face a 130 um
+  estimate channel, and E4 (MX) faces the lane band. A 200 um street between
+  the two columns takes the nets that cross the block. East of the block the
+  lane band reaches down to the south strip, so the Gram and response data
+  never cross a macro. A first cut with two full-width estimate rows left only
+  165 um of streets for about 750 crossing nets and overflowed (run records
+  ``place-02`` and ``place-03`` in runs/).
+- **Pins.** South edge, west to east: ``est_*``, ``clk`` and ``rst_n`` (which
+  enter through the estimate block's street), ``gram_*``, ``resp_*``, bit 0
+  westmost. West edge: register port,
   ``slot_strobe`` and test pins. Signals use Metal1 to Metal5.
 
 The derivation of the sizes, the street and channel widths and the pin spans is
