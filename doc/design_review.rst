@@ -154,3 +154,42 @@ yet" marks a cover that belongs to a later stage of the flow.
        on ``reg_clk``, so ``reg_ack`` changes only on ``reg_clk``; the core's
        read-data register has no reset.
      - ``test=core_reset``
+
+Later changes to the architecture
+---------------------------------
+
+These changes came from runs after the review and were worked through the
+same way; no separate review of them has been held yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Four lanes synthesize to 192,316 cells and need a 7.95 mm2 die, over
+       the 7 mm2 the chip holds; a lane is 40,000 cells, not the 3,500 flops
+       planned.
+     - serious
+     - ``LANES`` = 2: 112,761 cells and a 6.04 mm2 die; a carrier-slot takes
+       16,787 cycles (33,574 lane-cycles against 36,000), so a timeslot holds
+       six carriers instead of ten.
+     - run record ``synth-01``; ``slot_cycles`` of ``test=virus``
+   * - C2
+     - Two full-width estimate rows left 165 um of streets for about 750
+       crossing nets, and global routing overflowed there.
+     - serious
+     - The estimate buffers stand as a 4 x 2 block at the west end with a
+       200 um street between its columns.
+     - run records ``place-02`` and ``place-03``; the floorplan check
+   * - C3
+     - One reset synchronizer drove about 4,060 reset pins across the die, so
+       recovery failed by 0.357 ns and the reset net broke the slew limit.
+     - serious
+     - One synchronizer per region, and no reset on 1,875 data flops that do
+       not need it.
+     - sign-off 01 record; recovery in later sign-off runs (still open)
