@@ -13,9 +13,12 @@ SIM = poppy
 
 # EQUIVALENCE
 EQUIV = eqcheck
+EQUIV_REF = $(SYNTH) ref
 
 # $(1) file list, $(2) top module
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
 
 # the same with the kit's cell and SRAM models, functional and untimed
 SIM_CELL_RUN = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
+
+include tools/equiv.mk
