@@ -31,7 +31,7 @@ runs are in `runs/README.rst`.
 | hold, fast | >= 0 with 50 ps uncertainty | -0.083 ns; +0.116 ns after the ECO round | sign-off 02; run 13 + ECO |
 | shift mode, 40 ns | slack >= 0 | +15.37 ns setup | run 13 + ECO |
 | port budgets | 2.6 / 2.9 / 3.5 / 10 ns | constrained from the mean clock arrival; sdc and constrained checks pass | sign-off 02 |
-| skew, clk domain | within 0.6 ns | 0.438 ns at the clock-tree stage; 1.046 ns routed | check-skew on the tree stage; run 13 + ECO |
+| skew, clk domain | within 0.6 ns | 0.438 ns at the clock-tree stage; 1.046 ns routed | check-skew on the tree stage of 02:05; flow clock report of run 13 + ECO |
 | whitening recurrence | 8 cycles at most | 7 cycles | check-recurrence |
 | throughput | slot_cycles x lanes <= 36,000 | 16,787 x 2 = 33,574 | sign-off 02 bench |
 | cells | about 110,000 | 111,716 synthesized, 103,603 in the final netlist | synthesis at 3ce874e; sign-off 02 |
@@ -40,9 +40,9 @@ runs are in `runs/README.rst`.
 | static IR drop | 1.6% at 1.0 x virus (2% at 1.25 x) | 0.815% worst (VDD, lane region), so 1.02% at 1.25 x | sign-off 01 and check-ir-regions |
 | IR under memory BIST | 1.6% | not measured | open |
 | memory BIST on the final netlist | passes | passes (bench run test=bist under gate simulation) | sign-off 02 gatesim |
-| scan | 16 chains, 15 on clk | 15 x 1,240 or 1,241 flops and 81 on reg_clk, all shift clean | check-scan on the tree stage |
-| testbench, coverage, mutants | all pass; 90%; 26 of 30 | 9 of 9; 98.9% lines, 98.0% branches; 26 of 30 and 19 of 20 | sign-off 01 and 02 |
-| equivalence | proved | passes | sign-off 02 equiv |
+| scan | 16 chains, 15 on clk | 16 chains of 123 to 1,254 flops (18,921 in all), every chain shifts clean | check-scan on run 13 + ECO |
+| testbench, coverage, mutants | all pass; 90%; 26 of 30 | 9 of 9; over 90% of lines and branches; 26 of 30 and 19 of 20 | sign-off 02 |
+| equivalence | proved | passes (sign-off equiv and rtl); the flow's last netlist also proved by check-equiv | sign-off 02; check-equiv on run 13 + ECO |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | sign-off 02 |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
