@@ -98,3 +98,10 @@ Early sign-off
 
 ``make early`` on run 3's placed DEF gave SIGNOFF PARTIAL, with lock, sdc,
 constrained and exceptions passing.
+
+Whole sign-off runs
+-------------------
+
+- ``signoff-01-first-whole-run.rst``: the run 10 layout with the RTL of
+  3180329; stopped in the DRC deck once run 13 had replaced the layout.
+- ``signoff-02-run13.rst``: the run 13 layout with the frozen RTL (51c2862).

@@ -31,7 +31,7 @@ runs are in `runs/README.rst`.
 | hold, fast | >= 0 with 50 ps uncertainty | -0.083 ns; +0.116 ns after the ECO round | sign-off 02; run 13 + ECO |
 | shift mode, 40 ns | slack >= 0 | +15.37 ns setup | run 13 + ECO |
 | port budgets | 2.6 / 2.9 / 3.5 / 10 ns | constrained from the mean clock arrival; sdc and constrained checks pass | sign-off 02 |
-| skew, clk domain | within 0.6 ns | 0.438 ns at the clock-tree stage; 1.046 ns routed | check-skew on the tree stage of 02:05; flow clock report of run 13 + ECO |
+| skew, clk domain | within 0.6 ns | 0.438 ns at the clock-tree stage; 1.046 ns routed | check-skew on the first clock tree, before the RTL freeze; flow clock report of run 13 + ECO |
 | whitening recurrence | 8 cycles at most | 7 cycles | check-recurrence |
 | throughput | slot_cycles x lanes <= 36,000 | 16,787 x 2 = 33,574 | sign-off 02 bench |
 | cells | about 110,000 | 111,716 synthesized, 103,603 in the final netlist | synthesis at 3ce874e; sign-off 02 |
