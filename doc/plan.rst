@@ -491,7 +491,12 @@ run's activity only over the window in which every lane runs its front end and
 its Gram unit at once (the ``overlap_start_ns`` and ``overlap_end_ns`` figures
 of the virus run), because the front ends finish in about half of the slot
 period and an average over the whole run understates that load. Vectorless
-figures serve only to plan the grid.
+figures serve only to plan the grid: propagating signal probabilities gate by
+gate with independent inputs can be off by more than 100% against simulation
+at the internal nodes of XOR-heavy logic such as the multipliers ("Estimation
+of Circuit Activity Considering Signal Correlations and Simultaneous
+Switching", abstract and section 7, Implementation and Results), so sign-off
+takes the netlist-simulated activity of the virus run.
 
 Power virus
 -----------
