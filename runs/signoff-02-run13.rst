@@ -37,9 +37,9 @@ power       pass    over the overlap window, 176,786 to 232,147 ns
 ir          error   cannot run: neither rail is in one piece
 lvs         fail    VDD in 13 pieces, the grid short, the router's signal shorts
 drc         fail    main deck 8,029 markers (8,020 M2.b, 7 M5.b, 2 M3.b), well
-                    rules 792 NW.b1; three of the six extra-rule sets (1, 2, 4)
-                    found nothing, and the other three had not finished after
-                    75 minutes when the session ended the run
+                    rules 792 NW.b1; four of the six extra-rule sets (1, 2, 4, 5)
+                    found nothing, and the other two had not finished after
+                    90 minutes when the session ended the run
 =========== ======= ==============================================================
 
 Causes and next steps
