@@ -45,6 +45,11 @@ set bar_width [expr {round($::env(PDN_BAR_WIDTH) * $dbu)}]
 set bar_gap [expr {round(5.0 * $dbu)}]
 set top_clearance [expr {round(2.0 * $dbu)}]
 set metal5_clearance [expr {round(1.0 * $dbu)}]
+set metal4 [$tech findLayer Metal4]
+set stack_width_limit [expr {round(0.5 * $dbu)}]
+set stack_reach [expr {round(20.0 * $dbu)}]
+set stack_straps 0
+set unjoined_stacks 0
 
 proc stripes {net layer} {
     set found {}
@@ -84,6 +89,13 @@ proc vias_in {net x0 y0 x1 y1 layer} {
     return $found
 }
 
+proc metal4_pad {via} {
+    foreach shape [$via getViaBoxes] {
+        if {[[$shape getTechLayer] getName] eq "Metal4"} { return $shape }
+    }
+    return ""
+}
+
 proc remove_via {box} {
     upvar #0 destroyed destroyed
     set destroyed($box) 1
@@ -107,6 +119,7 @@ proc cut_stripe {box from to} {
 proc add_bar {rail y0} {
     upvar #0 block block tech tech dbu dbu top_layer top_layer metal5 metal5 bar_width bar_width
     upvar #0 top_clearance top_clearance metal5_clearance metal5_clearance
+    upvar #0 metal4 metal4 stack_width_limit stack_width_limit stack_reach stack_reach
     set net [$block findNet $rail]
     set other [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]]
     set core [$block getCoreArea]
@@ -139,9 +152,42 @@ proc add_bar {rail y0} {
         odb::dbSBox_create [lindex [$other getSWires] 0] $metal5 $x0 $jumper_low $x1 $jumper_high STRIPE
 
         # The rail stacks under the jumper lose their single Metal4 cut, which
-        # a Metal5 shape that wide would need doubled.
+        # a Metal5 shape that wide would need doubled. Their rows would then
+        # hang free, so a Metal4 strap joins each column of stacks to the
+        # nearest whole stacks above and below the jumper.
         set via4 [$tech findLayer Via4]
-        foreach via [vias_in $other $x0 $jumper_low $x1 $jumper_high $via4] { remove_via $via }
+        set columns [dict create]
+        foreach via [vias_in $other $x0 $jumper_low $x1 $jumper_high $via4] {
+            set pad [metal4_pad $via]
+            if {$pad ne "" && [$pad xMax] - [$pad xMin] < $stack_width_limit} {
+                dict lappend columns "[$pad xMin] [$pad xMax]" [$pad yMin] [$pad yMax]
+            }
+            remove_via $via
+        }
+        dict for {column ends} $columns {
+            lassign $column left right
+            set bottom [tcl::mathfunc::min {*}$ends]
+            set top [tcl::mathfunc::max {*}$ends]
+            set below {}
+            foreach via [vias_in $other $left [expr {$jumper_low - $stack_reach}] $right [expr {$jumper_low - 1}] $via4] {
+                set pad [metal4_pad $via]
+                if {[$pad xMax] - [$pad xMin] < $stack_width_limit} { lappend below [$pad yMin] }
+            }
+            set above {}
+            foreach via [vias_in $other $left [expr {$jumper_high + 1}] $right [expr {$jumper_high + $stack_reach}] $via4] {
+                set pad [metal4_pad $via]
+                if {[$pad xMax] - [$pad xMin] < $stack_width_limit} { lappend above [$pad yMax] }
+            }
+            set whole [expr {[llength $below] + [llength $above]}]
+            if {[llength $below]} { set bottom [tcl::mathfunc::max {*}$below] }
+            if {[llength $above]} { set top [tcl::mathfunc::min {*}$above] }
+            if {$whole == 0} {
+                incr ::unjoined_stacks
+                continue
+            }
+            odb::dbSBox_create [lindex [$other getSWires] 0] $metal4 $left $bottom $right $top STRIPE
+            incr ::stack_straps
+        }
 
         # The macro grid's vias are wider than the jumper's clearance, so they
         # go by their extent rather than their centre.
@@ -170,6 +216,7 @@ index_vias [$block findNet VSS]
 dict for {rail places} $bars {
     foreach y $places { add_bar $rail $y }
 }
+puts "supply bars: $stack_straps Metal4 straps join the rail stacks under the jumpers, $unjoined_stacks columns found no whole stack"
 
 # FEED POINTS
 # The chip feeds each rail at five TopMetal1 points, the corners and the
