@@ -4,6 +4,13 @@ read_sdc $::env(SDC_FILE)
 source $::env(SETRC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# TIE CELLS
+# Synthesis leaves one tie-high cell for the reset pins of every flop without
+# a reset. Each load gets its own tie cell, so no die-wide constant net and
+# no buffer tree on it remain for routing and repair.
+repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 

@@ -6,7 +6,7 @@ from collections import defaultdict
 
 CHAINS = 16
 REG_CHAIN = 15  # the one chain in the reg_clk domain
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\S+\s+\+\s+)?(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
 NET = re.compile(r"^\s*-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)", re.M)
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -54,6 +54,26 @@ def is_first_stage(flop, domain, domains, places, pins_of, members):
     return False
 
 
+def has_reset(flop, places, pins_of, members):
+    """A flop whose reset pin is not tied high, through buffers."""
+    net = pins_of[flop].get("RESET_B")
+    for _ in range(20):
+        if net is None:
+            return False
+        driver = [(instance, pin) for instance, pin in members.get(net, []) if pin in ("X", "L_HI", "L_LO", "Q", "Y")
+                  or instance == "PIN"]
+        if not driver or driver[0][0] == "PIN":
+            return bool(driver)
+        instance = driver[0][0]
+        master = places.get(instance, ("",))[0]
+        if "tie" in master:
+            return False
+        if "buf" not in master:
+            return True
+        net = pins_of[instance].get("A")
+    return False
+
+
 def serpentine(flops, places):
     middle = sorted(places[flop][2] for flop in flops)[len(flops) // 2]
     east = sorted((flop for flop in flops if places[flop][2] < middle), key=lambda flop: places[flop][1])
@@ -81,9 +101,13 @@ def main():
     register_side = [flop for flop, domain in domains.items() if domain == "reg_clk"]
     chains.insert(REG_CHAIN, sorted(register_side, key=lambda flop: (places[flop][1], places[flop][2])))
 
+    # A chain's last flop drives its scan_out port in functional mode too, so
+    # it must be reset (the port is known after reset) and must not be a
+    # synchronizer's first stage.
     for chain in chains:
         tail = len(chain) - 1
-        while tail > 0 and is_first_stage(chain[tail], domains[chain[tail]], domains, places, pins_of, members):
+        while tail > 0 and (is_first_stage(chain[tail], domains[chain[tail]], domains, places, pins_of, members)
+                            or not has_reset(chain[tail], places, pins_of, members)):
             tail -= 1
         chain.append(chain.pop(tail))
 
