@@ -60,8 +60,10 @@ def main():
     # COLUMNS
     store_width, store_height = sizes[STORE]
     estimate_width, estimate_height = sizes[ESTIMATE]
-    # The two macros of a pair stand MACRO_PAIR_GAP apart, since the
-    # obstructions at their edges may not touch.
+    # The two macros of a pair stand MACRO_PAIR_GAP apart, side by side and
+    # back to back, since the obstructions at their edges may not touch.
+    # Abutted back to back, their Metal2 lies 0.06 um apart (M2.b) and their
+    # n-wells closer than the 1.8 um of NW.b1.
     pair_gap = float(env["MACRO_PAIR_GAP"])
     store_free = core_width - 4 * store_width - 2 * pair_gap
     side_street = snap_down(store_free * 0.3, SITE_WIDTH)
@@ -93,12 +95,12 @@ def main():
     south = snap(float(env["SOUTH_STRIP"]), ROW_HEIGHT)
     row1 = core_height - store_height
     row2 = snap_down(row1 - channel_a - store_height, ROW_HEIGHT)
-    row3 = row2 - store_height
+    row3 = row2 - store_height - pair_gap
     row4 = snap_down(row3 - channel_b - store_height, ROW_HEIGHT)
     e1 = south
-    e2 = e1 + estimate_height
+    e2 = e1 + estimate_height + pair_gap
     e3 = snap_up(e2 + estimate_height + estimate_channel, ROW_HEIGHT)
-    e4 = e3 + estimate_height
+    e4 = e3 + estimate_height + pair_gap
     estimate_top = e4 + estimate_height
     lane_band = row4 - estimate_top
     if lane_band < 0.2 * core_height:
