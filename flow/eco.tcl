@@ -10,7 +10,8 @@ set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+source flow/extract.tcl
+extract_wires $flow_dir/route.spef
 with_output_to_variable before {
     report_worst_slack -max -digits 3
     report_tns -digits 3
@@ -29,7 +30,9 @@ hold_clock_trees 1
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# Setup is repaired with margin, because sign-off's timer read the worst
+# path of run 14 0.45 ns later than this extraction does.
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -42,7 +45,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED
 check_antennas -report_file $reports/eco_antennas.txt
 
 # RESULTS
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_wires $flow_dir/eco.spef
 with_output_to_variable after {
     report_worst_slack -max -digits 3
     report_tns -digits 3

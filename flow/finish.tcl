@@ -14,7 +14,8 @@ set antennas [check_antennas -report_file $reports/final_antennas.txt]
 puts "antenna violations: $antennas"
 
 # TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+source flow/extract.tcl
+extract_wires $flow_dir/final.spef
 source flow/clock_report.tcl
 report_clock_arrivals clk $reports/final_clock_arrivals.txt
 with_output_to_variable summary {

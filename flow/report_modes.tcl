@@ -16,7 +16,8 @@ if {$stage eq "place"} {
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     source $::env(SETRC_FILE)
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    source flow/extract.tcl
+    extract_wires $::env(FLOW_DIR)/final_$mode.spef
 }
 
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/${stage}_${mode}_setup.txt

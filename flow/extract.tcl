@@ -1,0 +1,21 @@
+# EXTRACTED WIRES
+# Routed timing takes a full extraction with the kit's rules and the vias'
+# resistance per cut, read back from SPEF at both corners. The quick timing
+# extraction left out the resistance of long wires: on run 14 it put a
+# 0.84 pF detour at 0.95 ns, where a full extraction gives 2.6 ns.
+set extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc extract_wires {spef} {
+    global extract_rules via_ohms
+    foreach {layer ohms} $via_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner 1
+    }
+    extract_parasitics -ext_model_file $extract_rules
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
