@@ -30,9 +30,7 @@ hold_clock_trees 1
 remove_fillers
 global_route -start_incremental
 repair_design
-# Setup is repaired with margin, because sign-off's timer read the worst
-# path of run 14 0.45 ns later than this extraction does.
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -1,13 +1,16 @@
 # EXTRACTED WIRES
 # Routed timing takes a full extraction with the kit's rules and the vias'
-# resistance per cut, read back from SPEF at both corners. The quick timing
-# extraction left out the resistance of long wires: on run 14 it put a
-# 0.84 pF detour at 0.95 ns, where a full extraction gives 2.6 ns.
+# resistance per cut. The quick timing extraction left out the resistance of
+# long wires: on run 14 it put a 0.84 pF detour at 0.95 ns, where a full
+# extraction gives 2.6 ns. The rules are nominal, so the slow corner reads
+# every capacitance times 1.12 and the fast corner times 0.88, as sign-off
+# does.
 set extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 fast 0.88}
 
 proc extract_wires {spef} {
-    global extract_rules via_ohms
+    global extract_rules via_ohms corner_capacitance
     foreach {layer ohms} $via_ohms {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
@@ -17,5 +20,9 @@ proc extract_wires {spef} {
     }
     extract_parasitics -ext_model_file $extract_rules
     write_spef $spef
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    foreach {corner factor} $corner_capacitance {
+        set scaled [file rootname $spef]_$corner.spef
+        puts [exec python3 flow/scale_spef.py $spef $scaled $factor]
+        read_spef -corner $corner $scaled
+    }
 }
