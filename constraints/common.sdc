@@ -86,3 +86,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# asynchronous, caught by synchronizers
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period ;# request level and held fields into the core
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# asynchronous, fields held two reg_clk cycles
+
+# The core reset also resets the register side's copy of it, a two-flop
+# synchronizer on reg_clk that releases on that clock. rst_n is budgeted
+# against clk, so the core-period bound above would leave its wire nothing
+# once the input delay is counted. It is held to one reg_clk period instead.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk] $reg_clk_period ;# core reset into the reg_clk reset synchronizer
