@@ -76,7 +76,7 @@ route: cts
 
 # ECO
 # A round of repair on the routed design, rerouting only what it touched.
-ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/eco.tcl flow/extract.tcl flow/read_design.tcl flow/route_layers.tcl \
+ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/eco.tcl flow/extract.tcl flow/scale_spef.py flow/read_design.tcl flow/route_layers.tcl \
   flow/reset_nets.tcl flow/repair_modes.tcl constraints/common.sdc $(SDC_FILE)
 
 eco: route
@@ -87,7 +87,7 @@ eco: route
 # netlist, the GDS and the picture. FINISH_FROM=route skips the ECO round.
 FINISH_FROM ?= eco
 export FINISH_FROM
-FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).odb flow/settings.mk flow/finish.tcl flow/extract.tcl flow/report_modes.tcl flow/read_design.tcl \
+FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).odb flow/settings.mk flow/finish.tcl flow/extract.tcl flow/scale_spef.py flow/report_modes.tcl flow/read_design.tcl \
   flow/clock_report.tcl flow/gds.py flow/picture.tcl constraints/common.sdc $(SDC_FILES)
 
 finish: $(FINISH_FROM)
