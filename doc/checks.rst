@@ -3,9 +3,9 @@ Project checks
 
 Sign-off judges ``sepik_smg`` against its limits, but it does not shift the
 scan chains, look for X at the outputs after reset, measure the whitener's
-recurrence, or split the clock skew and the IR drop by sink and by region. We
-check these ourselves with five short scripts in ``scripts/``, run by the
-targets in ``scripts/checks.mk``. Each check prints one line with its name,
+recurrence, split the clock skew and the IR drop by sink and by region, or
+measure the IR drop under memory BIST. We check these ourselves with short
+scripts in ``scripts/``, run by the targets in ``scripts/checks.mk``. Each check prints one line with its name,
 PASS or FAIL and its figure, and exits non-zero when it fails. A missing or
 unreadable input is a failure too. Working files and logs go to
 ``build/checks/``.
@@ -28,9 +28,15 @@ target                    measures                                     limit    
                           macros' lead over their port registers       fast
 ``make check-ir-regions`` worst static drop in each lane's box, the    1.6% of 1.2 V   sign-off's ``ir/VDD.voltage.csv`` and
                           store band and the estimate rows                             ``VSS.voltage.csv``, the layout's DEF
+``make check-ir-bist``    worst static drop of VDD and VSS, fed at     1.6% of the     layout database, its netlist in
+                          their five pins, at the activity of          corner's        ``tb/smg_tb.sv`` with
+                          ``test=bist`` on the netlist over the BIST   supply, at      ``tests/ir_bist/ir_bist_dump.sv``
+                          window                                       typical and
+                                                                       slow
 ========================= ============================================ =============== ==========================================
 
-``make checks`` runs all five and ends on a count of passes and failures.
+``make checks`` runs them all, with ``check-assertions`` below, and ends on a
+count of passes and failures.
 
 Running them
 ------------
@@ -46,8 +52,8 @@ simulation here is zero-delay.
 ======================== ============================================== =====================================
 variable                 meaning                                        default
 ======================== ============================================== =====================================
-``CHECK_DB``             layout database of the scan, reset and skew    latest in ``build/flow``
-                         checks
+``CHECK_DB``             layout database of the scan, reset, skew and   latest in ``build/flow``
+                         BIST IR checks
 ``CHECK_DIR``            working folder                                 ``build/checks``
 ``RECURRENCE_SLOT``,     case of the recurrence run                     ``s02``, ``t01`` (16 codes)
 ``RECURRENCE_TABLE``
@@ -55,6 +61,12 @@ variable                 meaning                                        default
 ``SKEW_LIMIT``           skew limit in ns                               0.6
 ``IR_DIR``               folder of the voltage files                    ``build/signoff/sepik_smg/ir``
 ``IR_DEF``               DEF of the layout that the IR run read         ``final.def``, else ``placed.def``
+``IR_BIST_LIMIT``        limit of the BIST drop, % of the supply        1.6
+``IR_BIST_CORNERS``      corners of the BIST IR run, each judged        ``typ slow``
+``IR_BIST_SUPPLIES``     supply of each corner in volts                 ``typ=1.2 slow=1.08``
+``IR_BIST_SCOPE``        the block's scope in the BIST dump             ``smg_tb/dut``
+``IR_BIST_MIN_VCD``      least share of pins, %, that must take their   95
+                         activity from the dump
 ======================== ============================================== =====================================
 
 Scan shift
@@ -122,6 +134,53 @@ instances of the DEF, and the store band and estimate rows from the outlines
 of their macros. Every supply point of the voltage files inside a box counts,
 whatever instance it belongs to. The drop is 1.2 V minus the voltage on VDD
 and the voltage itself on VSS.
+
+IR drop under memory BIST
+-------------------------
+
+``check_ir_bist.py`` runs the bench's ``test=bist`` on the netlist written
+from the layout database, with ``tests/ir_bist/ir_bist_dump.sv`` bound into
+``smg_tb``, which stays as it is. That module watches the engine's state
+register (``u_bist.state``, which resets to 0, its IDLE) and dumps the block's
+own nets, one level of ``smg_tb.dut`` and nothing of the bench or inside the
+cell and macro models, from the first clk edge after the start is accepted to
+the first one with the engine back in IDLE: 2,826 cycles (18.4 us), one cycle
+before ``est_ready`` returns. The run must still end in ``BENCH PASS``, so BIST
+passes on the same netlist. ``check_ir_bist.tcl`` then reads the database with
+each corner's Liberty, ``constraints/bist.sdc`` with propagated clocks, and
+parasitics extracted from the routed wires with the platform's RCX rules, as
+the flow's final timing does. ``read_vcd -nets``, bounded to the window, gives
+every pin the activity of its net; with less than 95% of the pins annotated the
+check fails, so a dump of the wrong scope or of another netlist cannot pass on
+default activities. The power is reported and VDD and VSS are solved, fed only
+at their five TopMetal1 pins (``-vsrc``, as in ``flow/ir.tcl``), at the typical
+corner (1.2 V), whose power and supply sign-off's IR run takes, and at the slow
+one of ``flow/ir.tcl`` (1.08 V). The drop is the supply minus the voltage on
+VDD and the voltage itself on VSS, in % of the corner's supply (1.2 V at
+typical, as in ``check-ir-regions``), worst over all supply pins. Each rail
+must stay within 1.6% at each corner. A rail that is not in one piece has no
+solution and fails, with the parts cut off. The check takes two to three
+minutes, most of it the simulation, and leaves a dump of about 80 MB.
+
+On layout run 14 (``build/snap14``) it fails with no drop: VDD is in 29 pieces
+(19,207 cell pins cut off) and VSS in 21 (13,935), the full-width rows under
+the other rail's centre and south bars, whose rail stacks lose their Via4 cut
+under the jumpers. Sign-off's grid check fails on the same layout. The BIST
+power is 0.186 W at typical, 0.127 W of it in the 24 macros (0.151 W at slow),
+against 0.191 W for the virus through the same script on run 10, where the
+macros draw 0.022 W. On a copy of run 14 with that single cut put back in the
+1,018 VDD and 800 VSS stacks (a what-if, not a repair) it passes at 0.758% on
+VDD and 0.883% on VSS at typical (0.757% and 0.878% at slow). On run 10, whose
+grid is whole, it passes at 0.737% and 0.751%; sign-off 01 gave the virus
+0.815% and 0.68% there at 0.239 W, and the same script with that run's virus
+activity gives 0.90% and 0.72% at 0.191 W. With ``IR_BIST_LIMIT=0.1`` it fails
+on run 10, and with ``IR_BIST_SCOPE=smg_tb`` it fails on 0 of 490,232 pins
+annotated, where the default activities would have read 1.75% on VDD.
+
+The drop is static, from the power averaged over the window. The script's power
+for the virus is 20% under sign-off's (the cells outside the macros and the
+clock tree), and its ``-vsrc`` solve reads about 10% higher than sign-off's
+for the same layout.
 
 Results
 -------

@@ -11,7 +11,7 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-CHECKS = check-scan check-reset-x check-recurrence check-assertions check-skew check-ir-regions
+CHECKS = check-scan check-reset-x check-recurrence check-assertions check-skew check-ir-regions check-ir-bist
 
 .PHONY: checks $(CHECKS)
 
@@ -88,6 +88,26 @@ IR_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 
 check-ir-regions:
 	@$(PYTHON) scripts/check_ir_regions.py $(IR_DIR) $(IR_DEF)
+
+# IR DROP UNDER MEMORY BIST
+# test=bist runs on the netlist of the layout database with the block's nets
+# dumped over the BIST window alone (tests/ir_bist). The router then takes
+# the power of the database at the BIST activity and solves both rails, fed
+# at their five pins, at sign-off's typical corner and at the slow one of
+# flow/ir.tcl. Each drop is in % of its corner's supply.
+IR_BIST_LIMIT ?= 1.6
+IR_BIST_CORNERS ?= typ slow
+IR_BIST_SUPPLIES ?= typ=1.2 slow=1.08
+IR_BIST_SCOPE ?= smg_tb/dut
+IR_BIST_MIN_VCD ?= 95
+
+check-ir-bist:
+	$(call write_netlist,check-ir-bist)
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) tb/smg_tb.sv tests/ir_bist/ir_bist_dump.sv > $(CHECK_DIR)/ir_bist.f
+	@$(PYTHON) scripts/check_ir_bist.py --work $(CHECK_DIR) --db $(CHECK_DB) --netlist $(CHECK_NETLIST) \
+	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/ir_bist.f,smg_tb)' --pnr '$(PNR_RUN)' \
+	  --scope $(IR_BIST_SCOPE) --corners '$(IR_BIST_CORNERS)' $(foreach supply,$(IR_BIST_SUPPLIES),--supply $(supply)) \
+	  --limit $(IR_BIST_LIMIT) --min-annotated $(IR_BIST_MIN_VCD)
 
 # ASSERTIONS
 # Every testbench run again in the four-state simulator, with the RTL's

@@ -1,0 +1,90 @@
+# STATIC IR DROP UNDER MEMORY BIST
+# Power of the routed database with the activity of the netlist's BIST run
+# (a VCD of the BIST window alone), then the static drop of VDD and VSS fed at
+# their five TopMetal1 pins. The figures go to CHECK_DIR for
+# check_ir_bist.py, which judges them; this script only measures.
+#
+# Environment: CHECK_DB, CHECK_DIR, IR_BIST_VCD (the dump), IR_BIST_SCOPE
+# (the block's scope in the dump), IR_BIST_BEGIN and IR_BIST_END (the window
+# in the dump's time steps), IR_BIST_CORNERS (the corners measured, each with
+# its Liberty in CORNER_LIB_FILES and its supply in IR_BIST_CORNER_VOLTS),
+# SETRC_FILE and RCX_RULES.
+
+set dir $::env(CHECK_DIR)
+set corners $::env(IR_BIST_CORNERS)
+set figures [open $dir/ir_bist_figures.txt w]
+proc figure {args} {
+    puts $::figures [join $args " "]
+    flush $::figures
+}
+
+# LIBRARIES AND DESIGN
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# BIST MODE
+# The engine owns the macros: BIST_EN high, functional enables low.
+set ::clock_tree_built 1
+read_sdc constraints/bist.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Extracted from the routed wires with the platform's rules, as the flow's
+# final timing does.
+source $::env(SETRC_FILE)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+# ACTIVITY
+# The dump holds only the BIST window, and the begin and end bound the read
+# to it, so the values that $dumpoff writes at the close are not counted.
+with_output_to_variable vcd_text {
+    read_vcd -nets -scope $::env(IR_BIST_SCOPE) -begin_time $::env(IR_BIST_BEGIN) -end_time $::env(IR_BIST_END) \
+        $::env(IR_BIST_VCD)
+}
+puts $vcd_text
+with_output_to_variable annotation { report_activity_annotation }
+puts $annotation
+set file [open $dir/ir_bist_annotation.txt w]
+puts $file "$vcd_text\n$annotation"
+close $file
+
+# POWER
+foreach corner $corners {
+    report_power -corner $corner > $dir/ir_bist_power_$corner.txt
+    report_power -corner $corner -highest_power_instances 30 > $dir/ir_bist_power_${corner}_top.txt
+}
+
+# FEED POINTS
+# The five supply pins of each rail are its only sources, as in flow/ir.tcl.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach corner $corners {
+    set volts $::env(IR_BIST_[string toupper $corner]_VOLTS)
+    foreach rail {VDD VSS} rail_volts [list $volts 0.0] {
+        set sources $dir/ir_bist_sources_${corner}_$rail.txt
+        set file [open $sources w]
+        set count 0
+        foreach pin [[$block findBTerm $rail] getBPins] {
+            foreach box [$pin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                set size [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+                puts $file "$x,$y,$size,$rail_volts"
+                incr count
+            }
+        }
+        close $file
+        figure sources $corner $rail $count
+        set_pdnsim_net_voltage -net $rail -voltage $rail_volts -corner $corner
+        if {[catch {analyze_power_grid -net $rail -corner $corner -vsrc $sources \
+                        -voltage_file $dir/ir_bist_${corner}_$rail.csv} error]} {
+            figure error $corner $rail $error
+        } else {
+            figure solved $corner $rail
+        }
+    }
+}
+close $figures
