@@ -439,7 +439,7 @@ The outline is a 3:2 rectangle holding the synthesized cells and the macros at
 
 - **Store band, north.** Four rows of four store macros. Rows 1 (R0, pins
   south) and 2 (MX, pins north) face store channel A; row 3 (R0) sits back to
-  back with row 2 and faces channel B with row 4 (MX). Half 0 is rows 1 and 2,
+  back with row 2, 2 um from it and faces channel B with row 4 (MX). Half 0 is rows 1 and 2,
   half 1 rows 3 and 4. Each row splits two and two around a central street,
   with side streets at both ends. Channel A is 130 um high and channel B, which
   also carries half 0's read data toward the lanes, 170 um. The channels hold the port and capture
@@ -450,7 +450,8 @@ The outline is a 3:2 rectangle holding the synthesized cells and the macros at
   pins.
 - **Estimate block, south-west.** The eight estimate buffers form a block of
   four rows of two at the west end, over the estimate pins: E1 (R0) faces the
-  south strip, E2 (MX) sits back to back with it, E3 (R0) and E2 face a 130 um
+  south strip, E2 (MX) sits back to back with it
+  2 um away, E3 (R0) and E2 face a 130 um
   estimate channel, and E4 (MX) faces the lane band. A 200 um street between
   the two columns takes the nets that cross the block. East of the block the
   lane band reaches down to the south strip, so the Gram and response data
