@@ -7,10 +7,9 @@
 # does.
 set extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set corner_capacitance {slow 1.12 fast 0.88}
 
-proc extract_wires {spef} {
-    global extract_rules via_ohms corner_capacitance
+proc extract_wires {spef {corner_capacitance {slow 1.12 fast 0.88}}} {
+    global extract_rules via_ohms
     foreach {layer ohms} $via_ohms {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }

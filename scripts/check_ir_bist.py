@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Static IR drop of the routed layout under memory BIST activity.
-
-The bench's test=bist runs on the netlist of the layout database with
-tests/ir_bist/ir_bist_dump.sv bound in, which dumps the block's nets over the
-BIST window alone. check_ir_bist.tcl then reads the database, the BIST
-constraints, extracted parasitics and the dump, reports the power and solves
-VDD and VSS fed at their five pins. This script runs both and judges the
-figures: the worst drop of each rail, at each corner, against the limit.
-"""
 import argparse
 import csv
 import json

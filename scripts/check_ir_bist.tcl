@@ -1,15 +1,3 @@
-# STATIC IR DROP UNDER MEMORY BIST
-# Power of the routed database with the activity of the netlist's BIST run
-# (a VCD of the BIST window alone), then the static drop of VDD and VSS fed at
-# their five TopMetal1 pins. The figures go to CHECK_DIR for
-# check_ir_bist.py, which judges them; this script only measures.
-#
-# Environment: CHECK_DB, CHECK_DIR, IR_BIST_VCD (the dump), IR_BIST_SCOPE
-# (the block's scope in the dump), IR_BIST_BEGIN and IR_BIST_END (the window
-# in the dump's time steps), IR_BIST_CORNERS (the corners measured, each with
-# its Liberty in CORNER_LIB_FILES and its supply in IR_BIST_CORNER_VOLTS),
-# SETRC_FILE and RCX_RULES.
-
 set dir $::env(CHECK_DIR)
 set corners $::env(IR_BIST_CORNERS)
 set figures [open $dir/ir_bist_figures.txt w]
@@ -33,10 +21,10 @@ read_sdc constraints/bist.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted from the routed wires with the platform's rules, as the flow's
-# final timing does.
+# The flow's routed extraction, nominal at typical and scaled at slow.
 source $::env(SETRC_FILE)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+source flow/extract.tcl
+extract_wires $dir/ir_bist.spef {typ 1.0 slow 1.12}
 
 # ACTIVITY
 # The dump holds only the BIST window, and the begin and end bound the read

@@ -1,12 +1,8 @@
 `timescale 1ns/1ps
 
-// Dumps the nets of the netlist over the memory BIST window of smg_tb's
-// test=bist, for the BIST IR check (make check-ir-bist). It is bound into
-// the bench, which stays as it is. The window opens on the first clk edge
-// at which the engine has left IDLE (the start was accepted) and closes on
-// the first clk edge at which it is back in IDLE. The engine's state
-// register keeps its name in the netlist and resets to 0, its IDLE.
-// Plusarg +ir_vcd=FILE names the dump.
+// The dump opens on the first clk edge after the BIST engine leaves IDLE and
+// closes on the first edge back in IDLE. Its state register keeps its name
+// in the netlist. +ir_vcd=FILE names the dump.
 module ir_bist_dump;
   string vcd_file = "ir_bist.vcd";
   logic  running;
