@@ -1,0 +1,45 @@
+# HAND-OFF VIEWS
+# The views read the finished layout's files and not the finish target, so a
+# copied layout in FLOW_DIR gets its views without a rerun of the flow.
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow fast
+VIEWS_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
+VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk
+
+# The timing models are written from a copy of the main mode without
+# set_driving_cell, since the model writer counts the clock port's driver
+# into every arc. The copy and the nominal SPEF stay in the work folder.
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_SDC = $(VIEWS_WORK)/$(notdir $(SDC_FILE))
+
+.PHONY: views views-inputs views-copy views-abstract views-sdc $(addprefix views-,$(VIEW_CORNERS))
+
+views: views-copy views-abstract $(addprefix views-,$(VIEW_CORNERS)) views-sdc
+	@$(PYTHON) flow/check_views.py $(FLOW_DIR) $(VIEWS_DIR) $(TOP) --corners $(VIEW_CORNERS) --modes $(MODES)
+
+views-inputs:
+	@for file in $(VIEWS_INPUTS); do \
+	  test -s $$file || { echo "views: FAIL, $$file is missing; the views need a finished layout (make flow)"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_DIR)
+
+views-copy: views-inputs
+	$(call stage,views-copy,$(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v,\
+	  cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds && cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v)
+
+views-abstract: views-inputs
+	$(call stage,views-abstract,$(VIEWS_TCL_INPUTS),VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl)
+
+# One session a corner
+# The corner's scaled SPEF leaves the work folder, and the nominal one that it
+# came from is dropped.
+$(addprefix views-,$(VIEW_CORNERS)): views-%: views-inputs
+	$(call stage,views-$*,$(VIEWS_TCL_INPUTS) flow/extract.tcl flow/scale_spef.py constraints/common.sdc $(SDC_FILE),\
+	  mkdir -p $(VIEWS_WORK)/$* && sed -e /set_driving_cell/d constraints/common.sdc > $(VIEWS_WORK)/common.sdc \
+	  && cp $(SDC_FILE) $(VIEWS_SDC) \
+	  && VIEW=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)/$* VIEWS_SDC=$(VIEWS_SDC) $(PNR_RUN) flow/views.tcl \
+	  && mv $(VIEWS_WORK)/$*/$(TOP)_$*.spef $(VIEWS_DIR)/ && rm -rf $(VIEWS_WORK)/$*)
+
+views-sdc: views-inputs
+	$(call stage,views-sdc,$(VIEWS_TCL_INPUTS) flow/read_design.tcl constraints/common.sdc $(SDC_FILES),\
+	  for mode_name in $(MODES); do VIEW=sdc MODE=$$mode_name VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl || exit 1; done)
