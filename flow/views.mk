@@ -43,3 +43,24 @@ $(addprefix views-,$(VIEW_CORNERS)): views-%: views-inputs
 views-sdc: views-inputs
 	$(call stage,views-sdc,$(VIEWS_TCL_INPUTS) flow/read_design.tcl constraints/common.sdc $(SDC_FILES),\
 	  for mode_name in $(MODES); do VIEW=sdc MODE=$$mode_name VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl || exit 1; done)
+
+# SIGN-OFF
+# Every step runs even when an earlier one failed, and the last line counts
+# them. Not a landing step: the flow alone takes over an hour.
+SIGNOFF_STEPS = flow views signoff-run checks
+
+.PHONY: signoff signoff-run
+
+signoff-run:
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW_DIR)
+
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
