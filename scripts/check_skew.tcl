@@ -25,8 +25,9 @@ set_timing_derate -early 1.0 -cell_delay -net_delay
 set_timing_derate -late 1.0 -cell_delay -net_delay
 source $::env(SETRC_FILE)
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source flow/extract.tcl
+    set capacitance [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    extract_wires $::env(CHECK_DIR)/skew_$corner.spef [list default $capacitance]
 } else {
     estimate_parasitics -placement
 }
