@@ -4,7 +4,7 @@
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow fast
 VIEWS_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
-VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk
+VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk $(SETRC_FILE)
 
 # The timing models are written from a copy of the main mode without
 # set_driving_cell, since the model writer counts the clock port's driver
