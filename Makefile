@@ -16,6 +16,8 @@ OPENROAD_RUN = openroad -exit -no_splash -threads $(THREADS)
 export FLOW_DIR THREADS TOP
 
 # A stage runs only when the content of its inputs or its command changed.
+# The stamp is taken from the inputs as the stage starts, so an input edited
+# while it runs makes it run again.
 # $(1) stage, $(2) inputs, $(3) command
 define stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -24,9 +26,10 @@ define stage
 	  echo "$(1): up to date"; \
 	else \
 	  echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"; start=$$(date +%s); \
+	  rm -f $(FLOW_DIR)/$(1).stamp; $(PYTHON) flow/stamp.py save $(FLOW_DIR)/$(1).stamp.next $(2); \
 	  ( $(3) ) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt; \
-	  $(PYTHON) flow/stamp.py save $(FLOW_DIR)/$(1).stamp $(2); \
+	  mv $(FLOW_DIR)/$(1).stamp.next $(FLOW_DIR)/$(1).stamp; \
 	fi
 endef
 
