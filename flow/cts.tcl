@@ -23,10 +23,14 @@ set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref
 set_clock_latency -$::env(MACRO_CLOCK_LEAD) $macro_clock_pins
 
 # CLOCK TREE
-# Leaves drive at most eight pins, the fanout limit of the library.
+# Leaves drive at most eight pins, the fanout limit of the library. The tree
+# takes buffers of drive 4 and up: in run 14 a buf_1 or buf_2 at the end of
+# a long branch added up to 0.47 ns once the wires were extracted, and the
+# registers' arrivals spread over 0.5 ns.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr root_only
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
-    -latency_as_skew
+    -latency_as_skew -buf_list $clock_buffers -root_buf sg13g2_buf_16
 
 # BIST CLOCK PINS
 # Each BIST clock pin stays on the net of its functional clock pin, so that
