@@ -20,26 +20,34 @@ with_output_to_variable before {
 puts $before
 
 # REPAIR
-# One round on the routed design: fillers out, setup and hold repaired on
-# the extracted wires, the touched nets rerouted, fillers back. The reset
-# trees stay held as in the earlier stages.
+# Two rounds on the routed design: fillers out, setup and hold repaired on
+# the extracted wires, the touched nets rerouted, fillers back. The second
+# round starts from a new extraction, since in run 19 the router took a net
+# of the first round on a detour (a buf_1 into 564 fF) that only the
+# extraction after it showed. The reset trees stay held as in the earlier
+# stages.
 source flow/reset_nets.tcl
 set reset_nets [reset_tree_nets]
-foreach net $reset_nets { $net setDoNotTouch 1 }
-hold_clock_trees 1
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-global_route -end_incremental
-foreach net $reset_nets { $net setDoNotTouch 0 }
-hold_clock_trees 0
-filler_placement $::env(FILL_CELLS)
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -droute_time_limit $::env(DETAILED_ROUTE_SECONDS)
+foreach round {1 2} {
+    if {$round > 1} {
+        extract_wires $flow_dir/eco_round.spef
+    }
+    foreach net $reset_nets { $net setDoNotTouch 1 }
+    hold_clock_trees 1
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+    foreach net $reset_nets { $net setDoNotTouch 0 }
+    hold_clock_trees 0
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+        -droute_time_limit $::env(DETAILED_ROUTE_SECONDS)
+}
 check_antennas -report_file $reports/eco_antennas.txt
 
 # RESULTS

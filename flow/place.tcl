@@ -17,6 +17,36 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# CAPTURE REGISTERS
+# Each SRAM output drives one capture register, and the read leaves only
+# about 0.4 ns for that wire. Global placement pulls some of these registers
+# toward their loads, in run 19 up to 330 um away round the far side of the
+# macro, so each goes back in front of its pin before legalization.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_halo [expr {round($::env(MACRO_PIN_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set captures 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach output [$macro getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+        set register [[lindex $loads 0] getInst]
+        lassign [$output getAvgXY] found x y
+        set x [expr {$x - [[$register getMaster] getWidth] / 2}]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $pin_halo - $row_height}]
+        } else {
+            set y [expr {[$box yMax] + $pin_halo}]
+        }
+        $register setLocation $x $y
+        incr captures
+    }
+}
+puts "capture registers: $captures placed at their macro pins"
+
 # SCAN CHAINS
 # Chains are stitched by location from the global placement. scan_out ports
 # leave the tie cells that held them low before stitching.

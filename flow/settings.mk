@@ -58,10 +58,13 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # CLOCK TREE
 # Skew counts the macro clock pins, which lead the registers by
-# MACRO_CLOCK_LEAD; the limit is 0.6 ns, less a reserve for routing.
+# MACRO_CLOCK_LEAD; the limit is 0.6 ns, less a reserve for routing. In run
+# 19 the registers alone spread over 0.48 ns at slow once extracted, and a
+# lead of 0.3 ns put the macros below them for 0.69 ns in all, so the lead
+# is 0.2 ns. The capture registers at the pins give the read path more.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.4
-export MACRO_CLOCK_LEAD = 0.3
+export MACRO_CLOCK_LEAD = 0.2
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to detailed routing
