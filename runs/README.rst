@@ -32,7 +32,20 @@ run 12 2 lanes  placement  -0.305    -13.861  -0.692   30%, peak 1898%  n/a   4.
 run 13 2 lanes  placement  0.000     0.000    -0.668   6%, peak 142%    n/a   4.07 mm2, 69%
 run 13 2 lanes  routed     -1.051    -79.958  -0.035   7%, peak 144%    19    4.20 mm2, 71%
 run 13 2 lanes  ECO        -0.047    -0.097   0.116    n/a              14    4.21 mm2, 71%
+run 14 2 lanes  placement  -0.123    -2.049   n/a      not kept         n/a   n/a
+run 14 2 lanes  ECO        -0.020    n/a      0.127    n/a              0     4.17 mm2, 70%
+run 19 2 lanes  placement  -0.078    -0.543   -0.727   not measured     n/a   4.06 mm2, 69%
+run 19 2 lanes  route      -0.672    -22.852  0.079    n/a              n/a   4.20 mm2, 71%
+run 19 2 lanes  ECO        -0.236    -29.900  0.129    n/a              0     4.21 mm2, 71%
+run 20 2 lanes  route      -0.725    -30.360  -0.094   n/a              n/a   4.21 mm2, 71%
+run 20 2 lanes  ECO        -0.309    -23.811  0.107    n/a              0     4.23 mm2, 71%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
+
+Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
+the route and ECO rows are taken on a full extraction scaled to the corner
+(``extract.tcl``), which sign-off agrees with to about 0.06 ns. Run 14's
+other reports were lost with the machine that held them. The route rows are
+at global route.
 
 Times are in ns. Area is cells and macros as placed, and the share of the
 core they fill. The bist mode reads as func in every run, and shift passes
@@ -105,3 +118,10 @@ Whole sign-off runs
 - ``signoff-01-first-whole-run.rst``: the run 10 layout with the RTL of
   3180329; stopped in the DRC deck once run 13 had replaced the layout.
 - ``signoff-02-run13.rst``: the run 13 layout with the frozen RTL (51c2862).
+- Sign-off 03 judged run 14 and found the causes in ``route-03-grid-ties-extraction.rst``;
+  its DRC deck had not finished when the machine running it was shut down,
+  and its reports went with it.
+- ``signoff-04-run19.rst``: the run 19 layout, and run 20 after it.
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures
+of sign-off 04.

@@ -1,0 +1,92 @@
+Sign-off 04: whole run on the run 19 layout, and run 20
+=======================================================
+
+Run 19 is ``make flow`` on the frozen RTL (51c2862) with the fixes of
+route-03: Metal4 straps under the supply-bar jumpers, macros 2 um apart back
+to back, one tie cell a load, full extraction in the ECO round and clock
+buffers of drive 4 and up. The first start of run 19 was lost with its
+machine during detailed routing, and the run was made again from synthesis
+on 8 threads. Sign-off 04 judged a copy of it (``signoff run
+signoff/sepik_smg.toml -D flow=build/snap19 -j 12 --record``, 78 minutes).
+``runs/signoff.csv`` holds the figures that this run recorded.
+
+=========== ======= ==============================================================
+check       verdict figure or first failing item
+=========== ======= ==============================================================
+design      pass    14 of 14
+size        pass    103,603 cells of the 220,000 ceiling
+bench       pass    13 of 13; slot_cycles 16,787, lanes 2
+placement   pass    utilization 71.1%, die 3004.32 x 2010.96 um
+structure   pass    6 of 6
+coverage    pass    lines 98.9%, branches 98.0%
+crossings   pass    8 of 8
+equiv       pass    6 of 6
+macros      pass    11 of 11
+parasitics  pass    3 of 3
+mutants     pass    27 of 30, 19 of 20 in control logic
+gatesim     pass    18 of 18, BIST included
+corners     pass    15 of 15
+power       pass    251.2 mW on test=virus at typical
+exceptions  pass    3 of 3
+constrained pass    26 of 26
+sdc         pass    30 of 30
+rtl         pass    7 of 7
+grid        pass*   no cut-off pin on either rail
+antenna     pass*   no net over the ratio
+clocks      pass*   port registers within 0.244 ns of the mean (limit 0.5)
+ir          pass*   VDD 0.977%, VSS 0.793% (limit 1.6)
+routing     pass*   no open, short or rule violation
+lvs         pass*   no open or short; 292,371 instances compared
+drc         pass*   0 markers over 862 rules
+slack       open    setup -0.172 ns at slow (func, bist), 44 endpoints, TNS -2.49 ns;
+                    hold +0.136 ns at fast
+electrical  open    2 slew and 4 capacitance pins over; 3 scan ports unbuffered
+=========== ======= ==============================================================
+
+The checks marked * failed only because ``signoff/pending`` still held rows
+for them from sign-off 02; those rows are gone. The verdict is SIGNOFF FAIL.
+
+Causes
+------
+
+Nearly every setup miss is an SRAM read into its capture register. Global
+placement had pulled 794 of those registers toward their loads, some round
+the far side of the macro, 250 to 330 um from the pin:
+
+::
+
+     3.657 ^ u_store.g_half[1].g_antenna[2].u_sram.u_macro/A_CLK
+     9.273 ^ .../u_macro/A_DOUT[28]
+     9.497 ^ rebuffer56745/Y (sg13g2_inv_16)
+     9.639 ^ u_store.g_half[1].g_antenna[2].u_sram.rd_data[28]$_DFF_P_/D
+    -0.236   slack (VIOLATED)   (flow report; sign-off read -0.172)
+
+The same macro's A_DOUT[6] drives 91 fF against its 64 fF limit. The worst
+slew is a buf_1 that the ECO round put on a store address net, which the
+router then took on a detour (564 fF). Three scan ports meet logic with no
+buffer, since the chains are stitched after ``buffer_ports``.
+
+``check-skew`` read 0.691 ns at slow: the registers alone spread over
+0.48 ns, and the 0.3 ns macro lead put the macros below them.
+
+Run 20
+------
+
+Run 20 puts each capture register back in front of its pin after global
+placement (``place.tcl``), makes two ECO rounds with a new extraction
+between them (``eco.tcl``), and takes the macro lead to 0.2 ns
+(``settings.mk``). Its flow reports:
+
+====================== ============ ============
+item                   run 19       run 20
+====================== ============ ============
+setup after ECO, flow  -0.236 ns    -0.309 ns
+TNS after ECO, flow    -29.90 ns    -23.81 ns
+hold after ECO, fast   +0.129 ns    +0.107 ns
+router markers         0            0
+check-skew, slow       0.691 ns     0.607 ns
+check-skew, typ/fast   0.463/0.349  0.426/0.314
+====================== ============ ============
+
+Not done: no sign-off run has judged run 20, and its worst paths have not
+been read. The scan ports are not buffered yet.
