@@ -9,8 +9,9 @@ CI_STEPS = model-test cases-check signoff-function flow check-floorplan early ch
 
 .PHONY: ci signoff-function
 
+# Coverage is judged from the RTL freeze on.
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
 
 ci:
 	@passed=0; failed=0; missed=""; listed=""; \
