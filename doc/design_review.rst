@@ -86,8 +86,8 @@ yet" marks a cover that belongs to a later stage of the flow.
        data inputs need 1.08 ns of hold at slow.
      - serious
      - Capture registers at the macro pins, macros clocked about 0.3 ns
-       ahead, delay cells where hold still fails.
-     - placed and routed timing in every mode (routing not built yet)
+       ahead (0.2 ns from run 20, for skew), delay cells where hold still fails.
+     - routed timing in every mode (sign-off 04) and check-skew
    * - R11
      - Five feed points and a plain mesh give 1.72% of drop at 21% of Metal5
        per rail, over the 1.6% limit.

@@ -406,6 +406,11 @@ within the 0.6 ns skew limit, with delay cells where hold still fails. These
 figures come from the kit's Liberty views, which are typical-process models of
 the macros; the resulting margins are estimates until the routed sign-off.
 
+Routed, the registers alone spread over about 0.48 ns at slow, so a 0.3 ns
+lead took the macros below them and the skew to 0.69 ns (run 19). The flow
+now leads the macros by 0.2 ns and places each capture register in front of
+its pin, which gives the read path back more than the 0.1 ns it loses.
+
 Area
 ^^^^
 

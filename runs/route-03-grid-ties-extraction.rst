@@ -104,5 +104,6 @@ setup, sign-off        -1.521 ns        run 19
 skew with macro pins   0.735 ns         0.362 ns at the tree stage of run 19
 ====================== ================ ====================================
 
-Not checked here: whether the ECO round closes the detoured nets, which
-run 19 and sign-off 04 will show.
+Not checked here: whether the ECO round closes the detoured nets. Sign-off
+04 on run 19 then read -0.172 ns, with one new detour left by the ECO round
+(``signoff-04-run19.rst``).
