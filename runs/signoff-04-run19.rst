@@ -90,3 +90,16 @@ check-skew, typ/fast   0.463/0.349  0.426/0.314
 
 Not done: no sign-off run has judged run 20, and its worst paths have not
 been read. The scan ports are not buffered yet.
+
+Surviving mutants
+-----------------
+
+The mutants check passed (27 of 30), but these mutants survived the
+testbench and have no better test yet:
+
+- ``smg_sram_1p.sv`` line 61, ``bist_wen`` stuck at 1 under ``bist_men``.
+- ``smg_bist.sv`` line 172, ``state == DRAIN`` stuck at 0 in the port B
+  select.
+- ``smg_lane.sv`` line 50, ``!rst_n`` stuck at 1 in the front end's clock
+  gate enable.
+- ``smg_front_end.sv`` line 52, ``lane_empty`` stuck at 0 (control).
