@@ -89,7 +89,8 @@ figure = "slot_lane_cycles"
 value = "bench_slot_cycles * bench_lanes"
 max = 36000
 
-# The chip floorplan holds 7 mm2 for the block.
+# The outline at RTL freeze: a 3:2 die of 3004.32 x 2010.96 um, the core at
+# 62% starting utilization, inside the 7 mm2 that the chip floorplan holds.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6041600
