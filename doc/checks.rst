@@ -33,6 +33,11 @@ target                    measures                                     limit    
                           ``test=bist`` on the netlist over the BIST   supply, at      ``tests/ir_bist/ir_bist_dump.sv``
                           window                                       typical and
                                                                        slow
+``make check-ir-shift``   worst static drop of VDD and VSS, fed at     1.6% of the     layout database, its netlist in
+                          their five pins, at the activity of a scan   corner's        ``tests/scan/scan_tb.sv`` with
+                          shift on the netlist, both clocks at 40 ns   supply, at      ``tests/ir_shift/ir_shift_dump.sv``
+                                                                       typical and
+                                                                       slow
 ========================= ============================================ =============== ==========================================
 
 ``make checks`` runs them all, with ``check-assertions`` below, and ends on a
@@ -53,7 +58,7 @@ simulation here is zero-delay.
 variable                 meaning                                        default
 ======================== ============================================== =====================================
 ``CHECK_DB``             layout database of the scan, reset, skew and   latest in ``build/flow``
-                         BIST IR checks
+                         IR checks
 ``CHECK_DIR``            working folder                                 ``build/checks``
 ``RECURRENCE_SLOT``,     case of the recurrence run                     ``s02``, ``t01`` (16 codes)
 ``RECURRENCE_TABLE``
@@ -67,6 +72,11 @@ variable                 meaning                                        default
 ``IR_BIST_SCOPE``        the block's scope in the BIST dump             ``smg_tb/dut``
 ``IR_BIST_MIN_VCD``      least share of pins, %, that must take their   95
                          activity from the dump
+``IR_SHIFT_LIMIT``       limit of the shift drop, % of the supply       ``ir_drop_pct`` of the limits file
+``IR_SHIFT_CORNERS``,    as the BIST ones, for the shift run            ``typ slow``, ``typ=1.2 slow=1.08``,
+``IR_SHIFT_SUPPLIES``,                                                  ``scan_tb/dut``, 95
+``IR_SHIFT_SCOPE``,
+``IR_SHIFT_MIN_VCD``
 ======================== ============================================== =====================================
 
 Scan shift
@@ -181,6 +191,32 @@ The drop is static, from the power averaged over the window. The script's power
 for the virus is 20% under sign-off's (the cells outside the macros and the
 clock tree), and its ``-vsrc`` solve reads about 10% higher than sign-off's
 for the same layout.
+
+IR drop under scan shift
+------------------------
+
+Shift is the busiest mode for the registers: every scan flop takes a new bit
+on each edge, and the functional logic behind it follows. ``check_ir_shift.py``
+traces the chains in the netlist as ``check-scan`` does and runs the same scan
+bench, with ``tests/ir_shift/ir_shift_dump.sv`` bound into ``scan_tb``. Both
+clocks run at 40 ns with ``test_mode`` and ``scan_en`` high, so every clock
+gate is open. Each chain's input repeats a period of 256 bits: 128 bits of
+0101 and then 128 random bits of the chain's own (fixed seed). The dump opens
+at the first period boundary after the longest chain is full and covers two
+periods, 512 cycles. Every flop then passes exactly the same mix in the
+window, wherever it sits on its chain, so it toggles on about 75% of the
+edges. The macros' enable and address registers are on the chains too, so
+the macros read and write at random in the window.
+
+Every chain must give back its input after exactly its length over the whole
+run, or the check fails before any power is taken. ``check_ir_shift.tcl`` then
+works as the BIST script, with ``constraints/shift.sdc`` in place of the BIST
+constraints: the routed extraction, ``read_vcd -nets`` bounded to the window,
+at least 95% of the pins annotated, the power at typical and slow, and VDD and
+VSS solved from their five pins. Each rail must stay within ``ir_drop_pct``
+of ``signoff/sepik_smg.limits.toml`` (1.6%) at both corners. Because static
+drop scales with the current, the line also gives the drop at 1.25 times the
+power against 2%.
 
 Results
 -------

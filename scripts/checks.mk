@@ -11,7 +11,8 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-CHECKS = check-scan check-reset-x check-recurrence check-assertions check-skew check-ir-regions check-ir-bist
+CHECKS = check-scan check-reset-x check-recurrence check-assertions check-skew check-ir-regions check-ir-bist \
+  check-ir-shift
 
 .PHONY: checks $(CHECKS)
 
@@ -108,6 +109,26 @@ check-ir-bist:
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/ir_bist.f,smg_tb)' --pnr '$(PNR_RUN)' \
 	  --scope $(IR_BIST_SCOPE) --corners '$(IR_BIST_CORNERS)' $(foreach supply,$(IR_BIST_SUPPLIES),--supply $(supply)) \
 	  --limit $(IR_BIST_LIMIT) --min-annotated $(IR_BIST_MIN_VCD)
+
+# IR DROP UNDER SCAN SHIFT
+# The scan bench shifts on the netlist of the layout database, both clocks
+# at 40 ns, with the block's nets dumped over whole periods of the chains'
+# input (tests/ir_shift). The power and the two rails follow as for BIST,
+# in shift mode. The limit is the locked ir_drop_pct unless IR_SHIFT_LIMIT
+# is given.
+IR_SHIFT_LIMIT ?=
+IR_SHIFT_CORNERS ?= typ slow
+IR_SHIFT_SUPPLIES ?= typ=1.2 slow=1.08
+IR_SHIFT_SCOPE ?= scan_tb/dut
+IR_SHIFT_MIN_VCD ?= 95
+
+check-ir-shift:
+	$(call write_netlist,check-ir-shift)
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) tests/scan/scan_tb.sv tests/ir_shift/ir_shift_dump.sv > $(CHECK_DIR)/ir_shift.f
+	@$(PYTHON) scripts/check_ir_shift.py --work $(CHECK_DIR) --db $(CHECK_DB) --netlist $(CHECK_NETLIST) \
+	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/ir_shift.f,scan_tb)' --pnr '$(PNR_RUN)' \
+	  --scope $(IR_SHIFT_SCOPE) --corners '$(IR_SHIFT_CORNERS)' $(foreach supply,$(IR_SHIFT_SUPPLIES),--supply $(supply)) \
+	  --limits signoff/$(TOP).limits.toml $(if $(IR_SHIFT_LIMIT),--limit $(IR_SHIFT_LIMIT)) --min-annotated $(IR_SHIFT_MIN_VCD)
 
 # ASSERTIONS
 # Every testbench run again in the four-state simulator, with the RTL's
