@@ -2,7 +2,8 @@
 # The views read the finished layout's files and not the finish target, so a
 # copied layout in FLOW_DIR gets its views without a rerun of the flow.
 VIEWS_DIR = $(FLOW_DIR)/views
-VIEW_CORNERS = slow fast
+# The typical corner's libraries are TYP_LIB_FILES of scripts/checks.mk.
+VIEW_CORNERS = slow typ fast
 VIEWS_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
 VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk $(SETRC_FILE)
 

@@ -39,9 +39,11 @@ source $::env(SETRC_FILE)
 
 # PARASITICS
 # The flow's own extraction, scaled by this corner's factor only. The scaled
-# SPEF is the corner's view.
+# SPEF is the corner's view. The rules are nominal, so the typical corner
+# keeps every capacitance as extracted.
 source flow/extract.tcl
 info default extract_wires corner_capacitance factors
+dict set factors typ 1.0
 extract_wires $::env(VIEWS_WORK)/$top.spef [list $corner [dict get $factors $corner]]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
