@@ -4,6 +4,7 @@
 VIEWS_DIR = $(FLOW_DIR)/views
 # The typical corner's libraries are TYP_LIB_FILES of scripts/checks.mk.
 VIEW_CORNERS = slow typ fast
+PIN_ORDER = doc/pin_order.txt
 VIEWS_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
 VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk $(SETRC_FILE)
 
@@ -13,10 +14,14 @@ VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk $(SETRC
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SDC = $(VIEWS_WORK)/$(notdir $(SDC_FILE))
 
-.PHONY: views views-inputs views-copy views-abstract views-sdc $(addprefix views-,$(VIEW_CORNERS))
+.PHONY: views views-inputs views-copy views-abstract views-sdc $(addprefix views-,$(VIEW_CORNERS)) pin-order
 
 views: views-copy views-abstract $(addprefix views-,$(VIEW_CORNERS)) views-sdc
 	@$(PYTHON) flow/check_views.py $(FLOW_DIR) $(VIEWS_DIR) $(TOP) --corners $(VIEW_CORNERS) --modes $(MODES)
+
+# committed pin list
+pin-order: views-inputs
+	$(PYTHON) flow/pin_order.py $(FLOW_DIR)/final.def $(TOP) -o $(PIN_ORDER)
 
 views-inputs:
 	@for file in $(VIEWS_INPUTS); do \
