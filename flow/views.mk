@@ -4,6 +4,8 @@
 VIEWS_DIR = $(FLOW_DIR)/views
 # The typical corner's libraries are TYP_LIB_FILES of scripts/checks.mk.
 VIEW_CORNERS = slow typ fast
+# each corner's SPEF over the nominal extraction, as extract.tcl scales it
+VIEW_CAPACITANCE = slow=1.12 typ=1.0 fast=0.88
 PIN_ORDER = doc/pin_order.txt
 VIEWS_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
 VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk $(SETRC_FILE)
@@ -14,10 +16,15 @@ VIEWS_TCL_INPUTS = $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.mk $(SETRC
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SDC = $(VIEWS_WORK)/$(notdir $(SDC_FILE))
 
-.PHONY: views views-inputs views-copy views-abstract views-sdc $(addprefix views-,$(VIEW_CORNERS)) pin-order
+.PHONY: views views-inputs views-copy views-abstract views-sdc $(addprefix views-,$(VIEW_CORNERS)) check-views pin-order
 
 views: views-copy views-abstract $(addprefix views-,$(VIEW_CORNERS)) views-sdc
-	@$(PYTHON) flow/check_views.py $(FLOW_DIR) $(VIEWS_DIR) $(TOP) --corners $(VIEW_CORNERS) --modes $(MODES)
+	@$(MAKE) --no-print-directory check-views
+
+# The check also holds the committed pin order against the layout.
+check-views:
+	@$(PYTHON) flow/check_views.py $(FLOW_DIR) $(VIEWS_DIR) $(TOP) --corners $(VIEW_CORNERS) \
+	  --capacitance $(VIEW_CAPACITANCE) --modes $(MODES) --constraints constraints --pin-order $(PIN_ORDER)
 
 # committed pin list
 pin-order: views-inputs
