@@ -301,3 +301,57 @@ on four threads). A copy of ``smg_est_buffer.sv`` with the single-request
 assertion inverted failed every run, as it should. The testbench now holds both
 resets low from time zero, since an assertion sampled at the first edge saw an
 unreset design.
+
+Hand-off views
+--------------
+
+``make check-views``, the last step of ``make views``, compares the views in
+``FLOW_DIR/views`` with the layout's ``final.def`` and prints one line for
+each view. A view that is missing, empty or unreadable fails, and so does
+any of these misses:
+
+- the abstract: size and class, every pin both ways with its direction,
+  ports, side, layer and rectangle, the five TopMetal1 squares of each rail
+  at the four corners and the centre, Metal1 to TopMetal1 obstructed over
+  the die and TopMetal2 free;
+- each timing model: the nominal voltage and temperature of the corner's
+  cell library, every signal port with its direction, ``clk`` and
+  ``reg_clk`` as clocks, arcs on every port outside the test ports, and the
+  minimum period of ``clk`` falling from slow to fast;
+- each SPEF: every DEF net with two connections or a wire, and every net's
+  capacitance equal to the typical corner's times 1.12 at slow and 0.88 at
+  fast;
+- each mode's SDC: the clock periods and the ``test_mode`` and ``scan_en``
+  cases that its source in ``constraints/`` sets, and both delay bounds on
+  every port except the clocks;
+- the netlists: every port with its direction, and VDD and VSS in the power
+  netlist. The GDS must equal ``final.gds`` byte for byte;
+- the pin order: the south edge in the abutting channel's order of
+  :doc:`interface` (section "Ports"), every other signal pin on the west
+  edge, and ``doc/pin_order.txt`` equal to what ``make pin-order`` writes
+  from the DEF. The DEF itself must have the five feed points of each rail.
+
+On layout run 21 (copied to ``build/h-views``), with the check of commit
+fe11052, all 16 lines passed in 10 s. ``make views`` took 80 s on four
+threads there, about 20 s for each corner.
+
+Each of these doctored inputs, in copies under ``build/h-views``, failed the
+check:
+
+=============================================== ==================================================
+doctored input                                  result
+=============================================== ==================================================
+LEF with ``est_data[4]`` moved to the west edge  LEF FAIL: ``est_data[4]`` on west, south in the
+and the centre square of VSS removed            DEF; VSS with 4 ports, none at the centre
+the slow model copied over the fast one         fast model FAIL (1.08 V and 125 C against 1.32 V
+                                                and -40 C); corners FAIL, periods 6.82, 4.22 and
+                                                6.82 ns do not fall
+the typical SPEF copied over the slow one       corners FAIL, slow is 1.0000 times typical, not
+                                                1.12
+shift SDC without the ``scan_en`` case          shift SDC FAIL
+pin order file with two south lines swapped     pin order FAIL, differs from the DEF from line 13
+DEF with the pins of ``est_data[9]`` and        pin order FAIL, south place 9 holds
+``est_data[10]`` swapped and the centre port    ``est_data[10]``; feed points FAIL, VDD has 4;
+of VDD removed                                  LEF FAIL against that DEF
+``TYP_LIB_FILES`` unset                         typical model FAIL, no corner library
+=============================================== ==================================================
