@@ -94,12 +94,73 @@ been read. The scan ports are not buffered yet.
 Surviving mutants
 -----------------
 
-The mutants check passed (27 of 30), but these mutants survived the
-testbench and have no better test yet:
+The mutants check passed (27 of 30, 19 of 20 in control logic), but four
+mutants survived the testbench. We looked for a better test for each one,
+working from the interface and the plan, and found none, because none of the
+four changes anything at the ports while the memories have no fault. No run
+was added and the bench is unchanged.
 
-- ``smg_sram_1p.sv`` line 61, ``bist_wen`` stuck at 1 under ``bist_men``.
-- ``smg_bist.sv`` line 172, ``state == DRAIN`` stuck at 0 in the port B
-  select.
-- ``smg_lane.sv`` line 50, ``!rst_n`` stuck at 1 in the front end's clock
-  gate enable.
-- ``smg_front_end.sv`` line 52, ``lane_empty`` stuck at 0 (control).
+We made each mutant by hand in a copy of its one RTL file and ran all nine
+bench runs on it in the simulator, with the kit's cell and SRAM models as
+``make check-assertions`` takes them. Where the sign-off note places a mutant
+in one instance, we ran it there and also in every instance of the module.
+A build copy of the bench wrote every output port at every ``clk`` and
+``reg_clk`` edge to a trace. All 63 runs passed, and each trace matched the
+frozen RTL's run, cycle for cycle (14,295 to 106,005 samples a run).
+
+============================ =========================================== ==================
+mutant                       what changes inside                         verdict
+============================ =========================================== ==================
+``smg_sram_1p.sv`` line 61   BIST reads of a store macro also write the  not equivalent,
+                             expected background                         not seen at ports
+``smg_bist.sv`` line 172     the last three port B reads are compared    not equivalent,
+                             against the port A capture                  not seen at ports
+``smg_lane.sv`` line 50      lane 0's front-end clock runs while idle    equivalent at the
+                                                                         ports
+``smg_front_end.sv`` line 52 lane 0 would start with codes at K = 0      equivalent
+============================ =========================================== ==================
+
+**BIST write enable.** The note names the ``port_bist_wen`` register of store
+macro 5 (half 0, antenna 5). It is loaded with 1 in every cycle that
+``bist_men`` is high, so each March read becomes a write with the read enable
+also high, and the macro then returns the data written, not the data held.
+During reads the engine drives the expected background, so a good macro
+keeps its contents and the comparator sees the background. In the port B
+pass the store macros write 0 over the 0 left by the last March element. The
+mutant is not equivalent, because a stuck cell in that macro would pass the
+test with it. No bench run can show this, because the kit's models have no
+fault and the bench may not reach inside the design to place one.
+
+**Port B select in DRAIN.** With ``bist_port_b`` low in DRAIN, the estimate
+buffers compare their last three port B reads (addresses 253 to 255) against
+the port A capture register. Port A was last read by the final March element
+at address 255, so that register holds 0, which is also the expected value.
+A port B fault at those three addresses would pass, so this mutant is not
+equivalent either, and it needs a faulty macro for the same reason.
+
+**Front-end clock gate.** The enable of lane 0's gate is constant, so its
+front-end clock runs in every cycle. Every front-end register is either held
+by its own enable or valid bit, which stays low while the lane is idle, or
+carries data that is read only together with a valid bit. The lane's outputs
+therefore do not move, and only the clock power of an idle lane changes. The
+bench cannot watch the gated clock itself. The sign-off bench may not reach
+inside the design, and the same bench also runs on the routed netlist, where
+the lane hierarchy is gone. The power check does not see it either, since
+its window is the part of the virus run in which every front end is busy.
+
+**Empty lane.** The mutant sits in lane 0, where ``lane_empty`` is high only
+for K = 0. COUNT is 16 after reset and refuses every write outside 1 to 16, so
+K is never 0 and the mutant is equivalent in every state that a reset reaches.
+The check's proof starts from a state of zeros, in which COUNT is 0 and the
+two versions can differ. The same change in lane 1, which K = 1 leaves empty,
+was also run and left the ports unchanged. Lane 1 then computes code 1 into
+the upper half of pair 0 in the store's write half, which the Gram unit never
+reads at K = 1 and the response reader sends as 0.
+
+Not done: the first two mutants would be caught by a run on a store or
+estimate macro model with a stuck bit, which needs a macro model and a check
+of its own outside the sign-off bench. Neither exists yet.
+
+A mutants check on the unchanged bench (``--only lock,design,bench,mutants``)
+gave the same four survivors and the same figures, 27 of 30 and 19 of 20,
+with one more control mutant proved equivalent and two set aside by rule.
