@@ -218,6 +218,27 @@ of ``signoff/sepik_smg.limits.toml`` (1.6%) at both corners. Because static
 drop scales with the current, the line also gives the drop at 1.25 times the
 power against 2%.
 
+We ran it on the layout of run 21 (``final.odb`` in ``build/snap21``) with
+``make check-ir-shift FLOW_DIR=build/snap21 CHECK_DIR=build/h-irshift
+THREADS=4``. It passed in 72 s (17 s of simulation, 51 s of power and IR),
+with all 16 chains shifting clean, all 493,047 pins annotated and a dump of
+196 MB. Each drop is given at the measured power and at 1.25 times it.
+
+======================= ================ ================ ================
+corner                  power            VDD, 1.0 / 1.25  VSS, 1.0 / 1.25
+======================= ================ ================ ================
+typical, 1.2 V          0.100 W          0.451% / 0.563%  0.487% / 0.609%
+slow, 1.08 V            0.084 W          0.474% / 0.593%  0.519% / 0.649%
+======================= ================ ================ ================
+
+The macros draw 0.028 W of the typical power and the registers 0.039 W. Both
+worst points lie near the north edge, at ``rebuffer25090`` (2101, 1762) on VDD
+and ``rebuffer42200`` (1751, 1757) on VSS. The shift drop is less than half
+the BIST drop measured on run 19 (1.100% and 1.050% at slow). On the same
+layout the check failed with ``IR_SHIFT_LIMIT=0.4`` (both rails over at both
+corners), and with ``IR_SHIFT_SCOPE=scan_tb/u_ir_shift_dump``, a scope the
+dump does not hold, where the router read no activity.
+
 Results
 -------
 
