@@ -13,29 +13,112 @@ set reports $flow_dir/reports
 estimate_parasitics -placement
 repair_design -case_ports
 
-# MACRO CLOCK LEAD
-# The SRAM clock pins are clocked MACRO_CLOCK_LEAD ahead of the registers.
-# The read path (about 5.3 ns clock to output) gains that time, and so does
-# the long hold of the macro inputs. The tree builds the latency given here
-# as skew and then removes it.
-set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
-    -filter "name =~ *CLK"]
-set_clock_latency -$::env(MACRO_CLOCK_LEAD) $macro_clock_pins
+# MACRO CLOCK BRANCHES
+# Each SRAM clock port and the capture registers of its read data hang on one
+# branch: a driver in front of the clock pin feeds the clock and BIST clock
+# pins, and a leaf buffer for every eight capture registers. The read path
+# then shares the clock up to that driver, and reconvergence pessimism
+# removal takes back the derate on all of it. The macro pins come one leaf
+# buffer ahead of the registers, which the read and the input hold both use.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc clock_buffer {name master x y input_net output_net} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output_net
+    return $inst
+}
+
+set branch_cells {}
+set branch_nets {}
+set macro_index 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach port {A B} {
+        set clock_pin [$macro findITerm ${port}_CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net} continue
+        set captures {}
+        foreach output [$macro getITerms] {
+            if {![string match "${port}_DOUT*" [[$output getMTerm] getName]] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {$load eq $output || [[$load getMTerm] getName] ne "D"} continue
+                set register [$load getInst]
+                if {[[$register findITerm CLK] getNet] eq $clock_net} { lappend captures $register }
+            }
+        }
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
+        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+            set y [expr {[$box yMin] - $::env(MACRO_PIN_HALO) * $dbu - 2 * $row_height}]
+        } else {
+            set y [expr {[$box yMax] + $::env(MACRO_PIN_HALO) * $dbu + $row_height}]
+        }
+        set name "clock_branch_${macro_index}_$port"
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        lappend branch_cells [clock_buffer $name sg13g2_buf_16 $pin_x $y $clock_net $net]
+        lappend branch_nets $net
+        foreach pin [list ${port}_CLK ${port}_BIST_CLK] {
+            set iterm [$macro findITerm $pin]
+            $iterm disconnect
+            $iterm connect $net
+        }
+
+        # leaves along the pin edge
+        set captures [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $captures]
+        set group 0
+        for {set first 0} {$first < [llength $captures]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+            set members [lrange $captures $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach register $members {
+                lassign [$register getLocation] register_x register_y
+                set sum_x [expr {$sum_x + $register_x}]
+                set sum_y [expr {$sum_y + $register_y}]
+            }
+            set leaf_net [odb::dbNet_create $block "${name}_leaf_$group"]
+            $leaf_net setSigType CLOCK
+            lappend branch_cells [clock_buffer "${name}_leaf_$group" sg13g2_buf_4 \
+                [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net $leaf_net]
+            lappend branch_nets $leaf_net
+            foreach register $members {
+                set iterm [$register findITerm CLK]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            incr group
+        }
+    }
+    incr macro_index
+}
+puts "macro clock branches: [llength $branch_cells] buffers on $macro_index macros"
+
+detailed_placement
+foreach inst $branch_cells {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $branch_nets { set_dont_touch [get_nets [$net getName]] }
 
 # CLOCK TREE
 # Leaves drive at most eight pins, the fanout limit of the library. The tree
 # takes buffers of drive 4 and up: in run 14 a buf_1 or buf_2 at the end of
 # a long branch added up to 0.47 ns once the wires were extracted, and the
-# registers' arrivals spread over 0.5 ns.
+# registers' arrivals spread over 0.5 ns. Leaf clusters are kept to 60 um
+# across, so that little of a leaf's delay is wire that extraction changes.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr root_only
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
-    -latency_as_skew -buf_list $clock_buffers -root_buf sg13g2_buf_16
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $clock_buffers -root_buf sg13g2_buf_16
 
 # BIST CLOCK PINS
 # Each BIST clock pin stays on the net of its functional clock pin, so that
 # BIST reads are timed through the functional clock arc.
-set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

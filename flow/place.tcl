@@ -14,6 +14,25 @@ repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# SRAM READ NETS
+# Each SRAM output drives one capture register, and the read leaves only
+# about 0.4 ns for that wire. These nets are held, since timing-driven
+# placement otherwise buffers them: in run 21 it had put buffers on 486 of
+# the 1,280, and their registers stayed up to 300 um from the pin.
+set block [ord::get_db_block]
+set read_nets {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach output [$macro getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+        [$output getNet] setDoNotTouch 1
+        lappend read_nets [list $macro $output [[lindex $loads 0] getInst]]
+    }
+}
+puts "read nets: [llength $read_nets] held"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -22,30 +41,23 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # about 0.4 ns for that wire. Global placement pulls some of these registers
 # toward their loads, in run 19 up to 330 um away round the far side of the
 # macro, so each goes back in front of its pin before legalization.
-set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_halo [expr {round($::env(MACRO_PIN_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set captures 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
+set capture_registers {}
+foreach read_net $read_nets {
+    lassign $read_net macro output register
     set box [$macro getBBox]
-    foreach output [$macro getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
-        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
-        set register [[lindex $loads 0] getInst]
-        lassign [$output getAvgXY] found x y
-        set x [expr {$x - [[$register getMaster] getWidth] / 2}]
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-            set y [expr {[$box yMin] - $pin_halo - $row_height}]
-        } else {
-            set y [expr {[$box yMax] + $pin_halo}]
-        }
-        $register setLocation $x $y
-        incr captures
+    lassign [$output getAvgXY] found x y
+    set x [expr {$x - [[$register getMaster] getWidth] / 2}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $pin_halo - $row_height}]
+    } else {
+        set y [expr {[$box yMax] + $pin_halo}]
     }
+    $register setLocation $x $y
+    lappend capture_registers $register
 }
-puts "capture registers: $captures placed at their macro pins"
+puts "capture registers: [llength $capture_registers] placed at their macro pins"
 
 # SCAN CHAINS
 # Chains are stitched by location from the global placement. scan_out ports
@@ -90,10 +102,47 @@ foreach chain $scan_chains {
     }
 }
 
+# SCAN PORT BUFFERS
+# The ports were buffered before the chains existed, so each scan port gets
+# its own buffer here, placed at the pin. A scan_out port then no longer
+# loads the last flop of its chain with the wire to the edge.
+set scan_buffers 0
+foreach port [$block getBTerms] {
+    if {![string match "scan_in*" [$port getName]] && ![string match "scan_out*" [$port getName]]} continue
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} continue
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 + 20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name "[string map {[ _ ] {}} [$port getName]]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set inner_net [odb::dbNet_create $block "${name}_net"]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner_net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $inner_net
+    } else {
+        $port disconnect
+        $port connect $inner_net
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $inner_net
+    }
+    incr scan_buffers
+}
+puts "scan ports: $scan_buffers buffers"
+
 # DESIGN REPAIR
+# The capture registers stay where legalization put them, in front of their
+# pins, from here on.
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach register $capture_registers { $register setPlacementStatus FIRM }
 
 # RESET TREES
 # The buffer trees that repair_design built for the resets stay as they are

@@ -52,6 +52,8 @@ with_output_to_variable summary {
 set file [open $reports/global_route_summary.txt w]
 puts $file $summary
 close $file
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $reports/global_route_setup.txt
+write_db $flow_dir/global_route.odb
 
 # FILL
 # Fill cells only: decap cells break Metal1 spacing. They go in before

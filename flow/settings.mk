@@ -57,14 +57,14 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 
 # CLOCK TREE
-# Skew counts the macro clock pins, which lead the registers by
-# MACRO_CLOCK_LEAD; the limit is 0.6 ns, less a reserve for routing. In run
-# 19 the registers alone spread over 0.48 ns at slow once extracted, and a
-# lead of 0.3 ns put the macros below them for 0.69 ns in all, so the lead
-# is 0.2 ns. The capture registers at the pins give the read path more.
+# Each SRAM clock port and its capture registers share a branch of the tree
+# (cts.tcl), which puts the macro pins one leaf buffer, about 0.2 ns, ahead
+# of the registers. The tree itself is held to 0.2 ns of skew, so that the
+# registers and the macro pins stay inside 0.6 ns once the wires are
+# extracted (run 19: registers alone 0.48 ns at slow with a limit of 0.4).
 export CTS_CLUSTER_SIZE = 8
-export CTS_MAX_SKEW = 0.4
-export MACRO_CLOCK_LEAD = 0.2
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.2
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to detailed routing
