@@ -193,3 +193,15 @@ same way; no separate review of them has been held yet.
      - One synchronizer per region, and no reset on 1,875 data flops that do
        not need it.
      - sign-off 01 record; recovery in later sign-off runs (still open)
+   * - C4
+     - The read of a store macro (5.63 ns at slow with derate) has about
+       0.5 ns left, but its clock pin and capture registers met only near
+       the top of a 3.3 to 4.0 ns tree, so the 5% derate on the unshared
+       clock took up to 0.3 ns; 486 of the 1,280 capture registers had been
+       left away from their pins behind buffers. Sign-off read -0.18 ns.
+     - serious
+     - Read nets held through placement and every capture register kept at
+       its pin; one clock branch per macro port shared with its capture
+       registers, whose leaf buffer also gives the macro lead; the
+       negative latency on the macro pins is gone.
+     - run record ``route-04``; sign-off slack on the read paths; check-skew

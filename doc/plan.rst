@@ -396,20 +396,40 @@ carriers need about 10 x 8,400 = 84,000 of the timeslot's 103,680 cycles.
 SRAM timing
 ^^^^^^^^^^^
 
-At the slow corner the macros' clock-to-output is about 5.3 ns (5.6 ns with
-the 5% derate). With 0.2 ns of uncertainty and the capture flop's setup, about
-0.4 ns is left for the wire and skew, so the read data goes straight into a
-capture register beside the macro and the rotation multiplexers follow it. The
-macro inputs need long hold (up to 1.08 ns on data and mask at slow). Each
-macro's clock is therefore planned about 0.3 ns ahead of its port registers,
-within the 0.6 ns skew limit, with delay cells where hold still fails. These
-figures come from the kit's Liberty views, which are typical-process models of
-the macros; the resulting margins are estimates until the routed sign-off.
+At the slow corner the macros' clock-to-output is about 5.36 ns into the
+capture register's pin (27 fF), and 5.63 ns with the 5% derate. The read
+data therefore goes straight into a capture register placed in front of the
+pin, and the rotation multiplexers follow that register. The read budget at
+slow is:
 
-Routed, the registers alone spread over about 0.48 ns at slow, so a 0.3 ns
-lead took the macros below them and the skew to 0.69 ns (run 19). The flow
-now leads the macros by 0.2 ns and places each capture register in front of
-its pin, which gives the read path back more than the 0.1 ns it loses.
+=============================================================== ========
+item                                                            ns
+=============================================================== ========
+clock period                                                    6.51
+setup uncertainty                                               -0.20
+clock to output at 27 fF, 5% derate                             -5.63
+capture register setup (sdfrbpq, slow input slew)               -0.34
+wire from the pin to the register in front of it                -0.02
+derate on the clock that the read does not share                -0.01
+macro clock pin ahead of the capture register (one leaf buffer) +0.17
+left                                                            +0.48
+=============================================================== ========
+
+The derate line holds only because each macro clock port and its capture
+registers hang on one branch of the tree (``cts.tcl``): a buf_16 in front of
+the clock pin drives the macro's clock and BIST clock pins and one buf_4 for
+each eight capture registers. Reconvergence pessimism removal takes back the
+derate on everything above that driver. When the two met only near the top
+of a 3.3 to 4.0 ns tree (runs 19 to 21), the derate on the unshared clock
+cost up to 0.3 ns and the read failed by 0.18 ns at sign-off. The same leaf
+buffer gives the macro its lead over the registers, which the macro inputs
+need too: their hold is up to 1.08 ns on data and mask at slow and 0.42 ns
+at fast, and delay cells make up the rest. Counting the macro pins, the lead
+stays inside the 0.6 ns skew limit with the registers' own spread.
+
+These figures come from the kit's Liberty views, which are typical-process
+models of the macros, so the margins are estimates until the routed
+sign-off. The clock-to-output and setup are read from run 22's reports.
 
 Area
 ^^^^
