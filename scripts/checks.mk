@@ -11,8 +11,8 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-CHECKS = check-scan check-reset-x check-recurrence check-assertions check-skew check-ir-regions check-ir-bist \
-  check-ir-shift
+CHECKS = check-scan check-reset-x check-recurrence check-assertions check-mutant-tests check-skew check-ir-regions \
+  check-ir-bist check-ir-shift
 
 .PHONY: checks $(CHECKS)
 
@@ -138,6 +138,22 @@ check-assertions:
 	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) tb/smg_tb.sv > $(CHECK_DIR)/assertions.f
 	@$(PYTHON) scripts/check_assertions.py --work $(CHECK_DIR) \
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/assertions.f,smg_tb)'
+
+# MUTANT TESTS
+# Memory BIST on the RTL with a stuck store cell and an estimate port B read
+# fault placed in the kit's macro models, then every testbench run with an
+# assertion that an idle lane's clock gates stay shut. MUTANT_TEST_FILES
+# swaps in a mutated copy of the RTL.
+MUTANT_TEST_FILES ?= $(RTL_FILES)
+
+check-mutant-tests:
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(MUTANT_TEST_FILES) tests/mutant_tests/idle_gates.sv tests/mutant_tests/macro_faults.sv \
+	  tests/mutant_tests/bist_fault_tb.sv > $(CHECK_DIR)/mutant_faults.f
+	@printf '%s\n' $(CELL_MODELS) $(MUTANT_TEST_FILES) tb/smg_tb.sv tests/mutant_tests/idle_gates.sv > $(CHECK_DIR)/mutant_gates.f
+	@$(PYTHON) tests/mutant_tests/run_mutant_tests.py --work $(CHECK_DIR) \
+	  --fault-sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/mutant_faults.f,bist_fault_tb)' \
+	  --bench-sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/mutant_gates.f,smg_tb)'
 
 # ROUTED LAYOUT
 # Router DRC violations, negative slack and antenna violations of the flow's
