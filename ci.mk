@@ -5,7 +5,8 @@
 -include scripts/checks.mk
 
 CI_STEPS = model-test cases-check signoff-function flow check-floorplan early check-scan check-reset-x \
-  check-recurrence check-assertions check-skew check-ir-bist check-ir-shift check-flow-results check-equiv
+  check-recurrence check-assertions check-mutant-tests check-skew check-ir-bist check-ir-shift check-flow-results \
+  check-equiv
 
 .PHONY: ci signoff-function
 
