@@ -330,8 +330,9 @@ Clocks, resets and modes
 ``clk`` clocks everything but the register-port front end. Each lane's front
 end and Gram unit, the response reader and the BIST engine run behind their own
 clock gate (sg13g2_slgcp_1 in ``smg_clock_gate``), enabled by the unit's start,
-``clear`` and busy signals and forced open by ``test_mode``. The macros are
-enabled only on an access.
+``clear`` and busy signals and forced open by ``test_mode``. A lane's gates
+are closed while the lane is idle and out of reset. The macros are enabled only
+on an access.
 
 ``reg_clk`` clocks only ``smg_reg_port``. These signals cross between the
 domains, each through ``smg_sync2``:
