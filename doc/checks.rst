@@ -323,6 +323,62 @@ assertion inverted failed every run, as it should. The testbench now holds both
 resets low from time zero, since an assertion sampled at the first edge saw an
 unreset design.
 
+Mutant tests
+------------
+
+Four mutants of sign-off 04 leave every port as it is in the testbench. Three
+of them are not equivalent, and ``make check-mutant-tests`` kills them on the
+RTL with tests that look inside the block. ``MUTANT_TEST_FILES`` (the RTL list
+of ``design.json`` by default) takes a mutated copy in place of one file.
+``make checks`` runs it after ``check-assertions``.
+
+``tests/mutant_tests/bist_fault_tb.sv`` starts memory BIST over the register
+port with two faults that ``macro_faults.sv`` places in the kit's functional
+macro models:
+
+- store macro 5 (half 0, antenna 5) has bit 29 of word 150 stuck at 1 in its
+  array. The cell is set back on every falling clk edge, so a write never
+  reaches a later read;
+- estimate macro 18 (antenna 2) returns bit 7 inverted on every port B read of
+  word 254, while port A reads that word correctly.
+
+The bench polls STATUS until BIST_DONE is set and reads BIST_FAIL. It passes
+only with BIST_FAIL = 0x040020, BIST_PASS low and both faults met at least
+once. ``idle_gates.sv`` binds an assertion into every ``smg_lane``: with the
+lane out of reset and ``test_mode`` low, a unit that is idle in a cycle must
+get no edge of its gated clock at the end of it. The front end is idle while
+``fe_done`` is high and ``fe_start``, ``clear`` and ``st_wr_en`` are low, and
+the Gram unit while ``gram_done`` is high and ``gram_start`` and ``clear`` are
+low. The assertion runs in the fault bench and in all nine testbench runs, and
+each lane must report both units idle for some cycles. A run fails on an
+assertion, a simulator error or a last line other than RESULT PASS or BENCH
+PASS.
+
+At commit 0321c28 the check passed on the RTL in 6 s on four threads and failed
+on each of the three mutants, made by hand in a copy of one file as in the
+record of sign-off 04:
+
+=========================================== ====== ==============================================
+RTL                                         result figure
+=========================================== ====== ==============================================
+as committed                                PASS   BIST_FAIL 0x040020, no gated edge in 675,735
+                                                   idle unit-cycles over ten runs
+``smg_sram_1p.sv``, BIST write enable       FAIL   BIST_FAIL 0x040000
+stuck at 1, in every store macro or in
+macro 5 alone
+``smg_bist.sv``, port B select low in DRAIN FAIL   BIST_FAIL 0x000020
+``smg_lane.sv``, front-end gate enable      FAIL   a front-end edge after every judged idle
+stuck at 1, in both lanes or in lane 0             cycle of each mutated lane, in all ten runs
+                                                   (17,499 in lane 0 of ``test=virus``)
+``smg_front_end.sv``, ``lane_empty`` stuck  PASS   equivalent, as expected
+at 0 in lane 0
+=========================================== ====== ==============================================
+
+It also failed with ``SIM`` naming no program (no run started) and with
+``idle_gates.sv`` left out of the testbench runs (no lane reported). The
+faults reach into the kit's macro models by their internal names, so the check
+runs on the RTL only.
+
 Hand-off views
 --------------
 
