@@ -95,10 +95,13 @@ Surviving mutants
 -----------------
 
 The mutants check passed (27 of 30, 19 of 20 in control logic), but four
-mutants survived the testbench. We looked for a better test for each one,
-working from the interface and the plan, and found none, because none of the
-four changes anything at the ports while the memories have no fault. No run
-was added and the bench is unchanged.
+mutants survived the testbench. None of the four changes anything at the
+ports while the memories have no fault, so no testbench run can see them and
+the bench is unchanged. The three that are not equivalent are now killed by an
+own check on the RTL, ``make check-mutant-tests``, which places faults in the
+macro models and binds an assertion into the lanes (project checks note,
+section "Mutant tests"). Sign-off's mutants check runs the testbench alone, so
+it still counts all four as survivors.
 
 We made each mutant by hand in a copy of its one RTL file and ran all nine
 bench runs on it in the simulator, with the kit's cell and SRAM models as
@@ -108,17 +111,22 @@ A build copy of the bench wrote every output port at every ``clk`` and
 ``reg_clk`` edge to a trace. All 63 runs passed, and each trace matched the
 frozen RTL's run, cycle for cycle (14,295 to 106,005 samples a run).
 
-============================ =========================================== ==================
-mutant                       what changes inside                         verdict
-============================ =========================================== ==================
-``smg_sram_1p.sv`` line 61   BIST reads of a store macro also write the  not equivalent,
-                             expected background                         not seen at ports
-``smg_bist.sv`` line 172     the last three port B reads are compared    not equivalent,
-                             against the port A capture                  not seen at ports
-``smg_lane.sv`` line 50      lane 0's front-end clock runs while idle    equivalent at the
-                                                                         ports
-``smg_front_end.sv`` line 52 lane 0 would start with codes at K = 0      equivalent
-============================ =========================================== ==================
+============================ ==================================== ============== ==================================
+mutant                       what changes inside                  verdict        killed by
+============================ ==================================== ============== ==================================
+``smg_sram_1p.sv`` line 61   BIST reads of a store macro also     not            ``check-mutant-tests``, stuck cell
+                             write the expected background        equivalent,    in store macro 5: BIST_FAIL
+                                                                  not seen at    0x040000 for 0x040020
+                                                                  ports
+``smg_bist.sv`` line 172     the last three port B reads are      not            ``check-mutant-tests``, port B
+                             compared against the port A capture  equivalent,    fault in estimate macro 18:
+                                                                  not seen at    BIST_FAIL 0x000020 for 0x040020
+                                                                  ports
+``smg_lane.sv`` line 50      lane 0's front-end clock runs while  equivalent at  ``check-mutant-tests``, idle gate
+                             idle                                 the ports      assertion, in all ten runs
+``smg_front_end.sv`` line 52 lane 0 would start with codes at     equivalent     none, reasoned below
+                             K = 0
+============================ ==================================== ============== ==================================
 
 **BIST write enable.** The note names the ``port_bist_wen`` register of store
 macro 5 (half 0, antenna 5). It is loaded with 1 in every cycle that
@@ -128,25 +136,33 @@ During reads the engine drives the expected background, so a good macro
 keeps its contents and the comparator sees the background. In the port B
 pass the store macros write 0 over the 0 left by the last March element. The
 mutant is not equivalent, because a stuck cell in that macro would pass the
-test with it. No bench run can show this, because the kit's models have no
-fault and the bench may not reach inside the design to place one.
+test with it. The testbench cannot show this, because the kit's models have no
+fault and the bench may not reach inside the design to place one. The own
+check sticks bit 29 of word 150 of store macro 5 at 1 in the model's array.
+On the RTL the March reads find it, and with the mutant every read returns
+the background just written.
 
 **Port B select in DRAIN.** With ``bist_port_b`` low in DRAIN, the estimate
 buffers compare their last three port B reads (addresses 253 to 255) against
 the port A capture register. Port A was last read by the final March element
 at address 255, so that register holds 0, which is also the expected value.
 A port B fault at those three addresses would pass, so this mutant is not
-equivalent either, and it needs a faulty macro for the same reason.
+equivalent either. The own check inverts bit 7 on every port B read of word
+254 of estimate macro 18, which port A reads correctly. The RTL sets bit 18 of
+BIST_FAIL, and the mutant leaves it clear.
 
 **Front-end clock gate.** The enable of lane 0's gate is constant, so its
 front-end clock runs in every cycle. Every front-end register is either held
 by its own enable or valid bit, which stays low while the lane is idle, or
 carries data that is read only together with a valid bit. The lane's outputs
 therefore do not move, and only the clock power of an idle lane changes. The
-bench cannot watch the gated clock itself. The sign-off bench may not reach
-inside the design, and the same bench also runs on the routed netlist, where
-the lane hierarchy is gone. The power check does not see it either, since
-its window is the part of the virus run in which every front end is busy.
+testbench cannot watch the gated clock itself. The sign-off bench may not
+reach inside the design, and the same bench also runs on the routed netlist,
+where the lane hierarchy is gone. The power check does not see it either,
+since its window is the part of the virus run in which every front end is
+busy. The own check binds an assertion into every lane that an idle unit's
+gated clock has no edge. On the mutant it fails after every idle cycle of
+lane 0, in the fault bench and in all nine testbench runs.
 
 **Empty lane.** The mutant sits in lane 0, where ``lane_empty`` is high only
 for K = 0. COUNT is 16 after reset and refuses every write outside 1 to 16, so
@@ -155,11 +171,27 @@ The check's proof starts from a state of zeros, in which COUNT is 0 and the
 two versions can differ. The same change in lane 1, which K = 1 leaves empty,
 was also run and left the ports unchanged. Lane 1 then computes code 1 into
 the upper half of pair 0 in the store's write half, which the Gram unit never
-reads at K = 1 and the response reader sends as 0.
+reads at K = 1 and the response reader sends as 0. ``check-mutant-tests``
+passes on it, as it should.
 
-Not done: the first two mutants would be caught by a run on a store or
-estimate macro model with a stuck bit, which needs a macro model and a check
-of its own outside the sign-off bench. Neither exists yet.
+``check-mutant-tests`` of commit 0321c28 ran on the RTL and on each hand-made
+copy, with the same copies as above except that the one-instance store mutant
+names its instance under the fault bench's top:
+
+=================================================== ======== ======
+RTL                                                 result   time
+=================================================== ======== ======
+as committed                                        PASS     6 s
+``smg_sram_1p.sv``, every store macro               FAIL     6 s
+``smg_sram_1p.sv``, store macro 5 alone             FAIL     6 s
+``smg_bist.sv``                                     FAIL     6 s
+``smg_lane.sv``, both lanes                         FAIL     7 s
+``smg_lane.sv``, lane 0 alone                       FAIL     7 s
+``smg_front_end.sv``, lane 0                        PASS     6 s
+=================================================== ======== ======
+
+Not checked: the faults sit in the kit's functional models, so the check does
+not run on the netlist, and sign-off's mutants check was not run again.
 
 A mutants check on the unchanged bench (``--only lock,design,bench,mutants``)
 gave the same four survivors and the same figures, 27 of 30 and 19 of 20,
