@@ -111,10 +111,14 @@ foreach net $branch_nets { set_dont_touch [get_nets [$net getName]] }
 # a long branch added up to 0.47 ns once the wires were extracted, and the
 # registers' arrivals spread over 0.5 ns. Leaf clusters are kept to 60 um
 # across, so that little of a leaf's delay is wire that extraction changes.
+# Every level above the leaves gets the wide non-default rule: in run 22 a
+# mid-level net of 0.35 pF routed at the minimum width added 0.4 ns, and the
+# registers behind it ended 0.5 ns after the tree's mean.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr root_only
+set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr full
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $clock_buffers -root_buf sg13g2_buf_16
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+    -apply_ndr full
 
 # BIST CLOCK PINS
 # Each BIST clock pin stays on the net of its functional clock pin, so that

@@ -24,10 +24,11 @@ puts $before
 # the extracted wires, the touched nets rerouted, fillers back. The second
 # round starts from a new extraction, since in run 19 the router took a net
 # of the first round on a detour (a buf_1 into 564 fF) that only the
-# extraction after it showed. The reset trees stay held as in the earlier
-# stages.
+# extraction after it showed. No buf_1 or buf_2 is added, as in the route
+# stage. The reset trees stay held as in the earlier stages.
 source flow/reset_nets.tcl
 set reset_nets [reset_tree_nets]
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 foreach round {1 2} {
     if {$round > 1} {
         extract_wires $flow_dir/eco_round.spef

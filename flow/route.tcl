@@ -21,19 +21,30 @@ report_worst_slack -min -digits 3
 
 # TIMING REPAIR
 # Wires are now those of the global route. The reset and clock trees stay
-# held.
+# held. Each round reroutes the nets it touched, and in the crowded store
+# channels many of them take detours that the next round sees first: one
+# round left run 22 at -2.6 ns, and the second and third take that up.
+# Repairs add no buf_1 or buf_2, which on a detoured net cost up to 1.5 ns
+# (run 22: a buf_2 into 0.70 pF). Setup repair keeps the buffers that are
+# there, since taking out the hold buffers of the tree stage made it undo
+# itself in run 22.
 source flow/reset_nets.tcl
 set reset_nets [reset_tree_nets]
-foreach net $reset_nets { $net setDoNotTouch 1 }
-hold_clock_trees 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-global_route -end_incremental
-foreach net $reset_nets { $net setDoNotTouch 0 }
-hold_clock_trees 0
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+    foreach net $reset_nets { $net setDoNotTouch 1 }
+    hold_clock_trees 1
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+    foreach net $reset_nets { $net setDoNotTouch 0 }
+    hold_clock_trees 0
+    estimate_parasitics -global_routing
+    puts "repair round $round: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+}
 
 # ANTENNAS
 # Diodes go in after the timing repairs, whose new wires would break the

@@ -72,6 +72,7 @@ export ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1
 # The global route still ends with overflow in the store channels, which
 # detailed routing clears (run 10), so detailed routing starts from it.
 export GLOBAL_ROUTE_CONGESTION = 1
+export ROUTE_REPAIR_ROUNDS = 3
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 20
 export DETAILED_ROUTE_ITERATIONS = 64
