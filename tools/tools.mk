@@ -7,6 +7,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # hand DEF to the open tools.
 PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+# Settings of the router's own, sourced by every layout stage
+export PNR_SETTINGS = tools/pnr_settings.tcl
 
 # SIMULATION
 SIM = poppy
