@@ -47,14 +47,14 @@ synth:
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth.v flow/settings.mk flow/floorplan.py flow/pins.py flow/netlist.py \
-  flow/floorplan.tcl flow/read_design.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  flow/floorplan.tcl flow/read_design.tcl $(PNR_SETTINGS) flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
   constraints/common.sdc $(SDC_FILES)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),CORE_UTILIZATION=$(CORE_UTILIZATION) $(PYTHON) flow/floorplan.py && $(PYTHON) flow/pins.py && $(PNR_RUN) flow/floorplan.tcl)
 
 # PLACEMENT
-PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.mk flow/set_rc.tcl flow/place.tcl flow/read_design.tcl flow/route_layers.tcl \
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.mk flow/set_rc.tcl flow/place.tcl flow/read_design.tcl $(PNR_SETTINGS) flow/route_layers.tcl \
   flow/scan.py flow/report_modes.tcl constraints/common.sdc $(SDC_FILES)
 
 MODES = func shift bist
@@ -63,14 +63,14 @@ place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(PNR_RUN) flow/place.tcl && for mode_name in $(MODES); do STAGE=place MODE=$$mode_name $(PNR_RUN) flow/report_modes.tcl || exit 1; done)
 
 # CLOCK TREE
-CTS_INPUTS = $(FLOW_DIR)/placed.odb flow/settings.mk flow/set_rc.tcl flow/cts.tcl flow/read_design.tcl flow/route_layers.tcl \
+CTS_INPUTS = $(FLOW_DIR)/placed.odb flow/settings.mk flow/set_rc.tcl flow/cts.tcl flow/read_design.tcl $(PNR_SETTINGS) flow/route_layers.tcl \
   flow/reset_nets.tcl flow/repair_modes.tcl flow/clock_report.tcl constraints/common.sdc $(SDC_FILE)
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(PNR_RUN) flow/cts.tcl)
 
 # ROUTING
-ROUTE_INPUTS = $(FLOW_DIR)/cts.odb flow/settings.mk flow/set_rc.tcl flow/route.tcl flow/read_design.tcl flow/route_layers.tcl flow/congestion.py \
+ROUTE_INPUTS = $(FLOW_DIR)/cts.odb flow/settings.mk flow/set_rc.tcl flow/route.tcl flow/read_design.tcl $(PNR_SETTINGS) flow/route_layers.tcl flow/congestion.py \
   flow/reset_nets.tcl flow/repair_modes.tcl constraints/common.sdc $(SDC_FILE)
 
 route: cts
@@ -79,7 +79,7 @@ route: cts
 
 # ECO
 # A round of repair on the routed design, rerouting only what it touched.
-ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/set_rc.tcl flow/eco.tcl flow/extract.tcl flow/scale_spef.py flow/read_design.tcl flow/route_layers.tcl \
+ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/set_rc.tcl flow/eco.tcl flow/extract.tcl flow/scale_spef.py flow/read_design.tcl $(PNR_SETTINGS) flow/route_layers.tcl \
   flow/reset_nets.tcl flow/repair_modes.tcl constraints/common.sdc $(SDC_FILE)
 
 eco: route
@@ -90,7 +90,7 @@ eco: route
 # netlist, the GDS and the picture. FINISH_FROM=route skips the ECO round.
 FINISH_FROM ?= eco
 export FINISH_FROM
-FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).odb flow/settings.mk flow/set_rc.tcl flow/finish.tcl flow/extract.tcl flow/scale_spef.py flow/report_modes.tcl flow/read_design.tcl \
+FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).odb flow/settings.mk flow/set_rc.tcl flow/finish.tcl flow/extract.tcl flow/scale_spef.py flow/report_modes.tcl flow/read_design.tcl $(PNR_SETTINGS) \
   flow/clock_report.tcl flow/gds.py flow/picture.tcl constraints/common.sdc $(SDC_FILES)
 
 finish: $(FINISH_FROM)

@@ -1,5 +1,6 @@
 source flow/read_design.tcl
 read_db $::env(FLOW_DIR)/placed.odb
+apply_router_settings
 read_sdc $::env(SDC_FILE)
 source flow/repair_modes.tcl
 source $::env(SETRC_FILE)

@@ -1,5 +1,6 @@
 source flow/read_design.tcl
 read_db $::env(FLOW_DIR)/floorplan.odb
+apply_router_settings
 read_sdc $::env(SDC_FILE)
 source $::env(SETRC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,5 +1,6 @@
 source flow/read_design.tcl
 read_db $::env(FLOW_DIR)/cts.odb
+apply_router_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/repair_modes.tcl
