@@ -26,6 +26,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set clock_net [[$block findBTerm clk] getNet]
 
+# A cell never takes the name of its net: sign-off's extraction left the
+# nets of run 24's branches without parasitics where the two names matched.
 proc clock_buffer {name master x y input_net output_net} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -62,7 +64,7 @@ foreach macro [$block getInsts] {
         set name "clock_branch_${macro_index}_$port"
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
-        lappend branch_cells [clock_buffer $name sg13g2_buf_16 $pin_x $y $clock_net $net]
+        lappend branch_cells [clock_buffer ${name}_driver sg13g2_buf_16 $pin_x $y $clock_net $net]
         lappend branch_nets $net
         foreach pin [list ${port}_CLK ${port}_BIST_CLK] {
             set iterm [$macro findITerm $pin]
@@ -84,7 +86,7 @@ foreach macro [$block getInsts] {
             }
             set leaf_net [odb::dbNet_create $block "${name}_leaf_$group"]
             $leaf_net setSigType CLOCK
-            lappend branch_cells [clock_buffer "${name}_leaf_$group" sg13g2_buf_4 \
+            lappend branch_cells [clock_buffer "${name}_leaf_${group}_driver" sg13g2_buf_4 \
                 [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net $leaf_net]
             lappend branch_nets $leaf_net
             foreach register $members {
