@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow synth floorplan place cts route finish eco picture ir check-floorplan early clean-flow
+.PHONY: flow synth floorplan place cts route finish eco irfix picture ir check-floorplan early clean-flow
 
 flow: finish
 
@@ -85,10 +85,29 @@ ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/set_rc.tcl flow/eco.tcl
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(PNR_RUN) flow/eco.tcl)
 
+# IR REPAIR
+# The virus run on the ECO netlist gives the activity over the overlap
+# window. The hot spots of the drop map then get local stacks, and clustered
+# clock buffers in them move apart, with only their nets routed again. The
+# cell models and the typical libraries are those of scripts/checks.mk.
+IRFIX_DIR = $(FLOW_DIR)/irfix
+IRFIX_INPUTS = $(FLOW_DIR)/eco.odb flow/settings.mk flow/set_rc.tcl flow/ir_fix.tcl flow/ir_fix.py flow/extract.tcl flow/scale_spef.py \
+  flow/route_layers.tcl flow/repair_modes.tcl flow/clock_report.tcl $(PNR_SETTINGS) scripts/write_netlist.tcl \
+  tb/smg_tb.sv tests/ir_virus/ir_virus_dump.sv signoff/$(TOP).limits.toml constraints/common.sdc $(SDC_FILE)
+
+irfix: eco
+	$(call stage,irfix,$(IRFIX_INPUTS),mkdir -p $(IRFIX_DIR) \
+	  && CHECK_DB=$(FLOW_DIR)/eco.odb CHECK_NETLIST=$(IRFIX_DIR)/eco.v $(PNR_RUN) scripts/write_netlist.tcl \
+	  && printf "%s\n" $(CELL_MODELS) $(IRFIX_DIR)/eco.v tb/smg_tb.sv tests/ir_virus/ir_virus_dump.sv > $(IRFIX_DIR)/virus.f \
+	  && $(PYTHON) flow/ir_fix.py simulate --work $(IRFIX_DIR) --sim "$(call SIM_CELL_RUN,$(IRFIX_DIR)/virus.f,smg_tb)" \
+	    --skip $(IRFIX_WINDOW_SKIP) --cycles $(IRFIX_WINDOW_CYCLES) --timeout $(IRFIX_SIM_SECONDS) \
+	  && $(PNR_RUN) flow/ir_fix.tcl)
+
 # FINISH
 # Checks, timing of every mode on extracted wires, the hand-off DEF and
-# netlist, the GDS and the picture. FINISH_FROM=route skips the ECO round.
-FINISH_FROM ?= eco
+# netlist, the GDS and the picture. FINISH_FROM=eco skips the IR repair,
+# and FINISH_FROM=route the ECO round too.
+FINISH_FROM ?= irfix
 export FINISH_FROM
 FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).odb flow/settings.mk flow/set_rc.tcl flow/finish.tcl flow/extract.tcl flow/scale_spef.py flow/report_modes.tcl flow/read_design.tcl $(PNR_SETTINGS) \
   flow/clock_report.tcl flow/gds.py flow/picture.tcl constraints/common.sdc $(SDC_FILES)

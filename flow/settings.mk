@@ -78,6 +78,39 @@ export ANTENNA_MARGIN = 20
 export DETAILED_ROUTE_ITERATIONS = 64
 export DETAILED_ROUTE_SECONDS = 5400
 
+# IR REPAIR
+# The virus run's overlap window is 8,504 clk cycles, and the whole run
+# takes the simulator 3 to 4 minutes on the netlist of run 22.
+# IRFIX_WINDOW_CYCLES = 0 dumps all of the window, and a shorter window
+# starts IRFIX_WINDOW_SKIP cycles in.
+export IRFIX_WINDOW_SKIP = 0
+export IRFIX_WINDOW_CYCLES = 0
+export IRFIX_SIM_SECONDS = 900
+export IRFIX_SCOPE = smg_tb/dut
+export IRFIX_MIN_VCD = 95
+export IRFIX_CORNER = typ
+export IRFIX_SUPPLY = 1.2
+# A hot spot holds the pins above IRFIX_HOT_SHARE of the worst drop that lie
+# within IRFIX_HOT_LINK um of each other, with a margin around them.
+export IRFIX_HOT_SHARE = 0.9
+export IRFIX_HOT_LINK = 20
+export IRFIX_HOT_MARGIN = 15
+export IRFIX_HOT_MOST = 10
+export IRFIX_ROUNDS = 4
+# A rail stretch of IRFIX_STACK_GAP um or more between two stacks takes a new
+# one within IRFIX_STACK_SEARCH um of its middle, with a Metal4 jog of up to
+# IRFIX_JOG_REACH um to the strap.
+export IRFIX_STACK_GAP = 12
+export IRFIX_STACK_SEARCH = 12
+export IRFIX_JOG_REACH = 6
+# Clock buffers closer than IRFIX_CLOCK_NEIGHBOUR um, among pins above
+# IRFIX_CLOCK_SHARE of the worst drop, move IRFIX_CLOCK_SPREAD um apart if
+# their registers keep IRFIX_CLOCK_SLACK ns from every figure the stage holds.
+export IRFIX_CLOCK_SHARE = 0.85
+export IRFIX_CLOCK_NEIGHBOUR = 10
+export IRFIX_CLOCK_SPREAD = 10
+export IRFIX_CLOCK_SLACK = 0.03
+
 # FILL AND GDS
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
