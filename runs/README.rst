@@ -39,6 +39,19 @@ run 19 2 lanes  route      -0.672    -22.852  0.079    n/a              n/a   4.
 run 19 2 lanes  ECO        -0.236    -29.900  0.129    n/a              0     4.21 mm2, 71%
 run 20 2 lanes  route      -0.725    -30.360  -0.094   n/a              n/a   4.21 mm2, 71%
 run 20 2 lanes  ECO        -0.309    -23.811  0.107    n/a              0     4.23 mm2, 71%
+run 21 2 lanes  ECO        -0.309    -23.811  0.107    n/a              0     4.23 mm2, 71%
+run 22 2 lanes  placement  0.000     0.000    -0.701   n/a              n/a   4.06 mm2, 69%
+run 22 2 lanes  tree       0.179     0.000    0.100    n/a              n/a   4.17 mm2, 70%
+run 22 2 lanes  route      -2.614    -209.248 0.042    4,972 gcells     n/a   4.18 mm2, 70%
+run 22 2 lanes  ECO        -1.546    -62.292  0.116    n/a              0     4.22 mm2, 71%
+run 23 2 lanes  tree       0.179     0.000    0.100    n/a              n/a   4.17 mm2, 70%
+run 23 2 lanes  route      -1.352    -131.443 0.075    4,911 gcells     n/a   4.26 mm2, 72%
+run 23 2 lanes  ECO        -0.482    -35.311  0.116    n/a              0     4.26 mm2, 72%
+run 24 2 lanes  placement  0.000     0.000    -0.676   n/a              n/a   4.07 mm2, 69%
+run 24 2 lanes  tree       0.339     0.000    0.100    n/a              n/a   4.16 mm2, 70%
+run 24 2 lanes  route      -1.364    -51.787  0.063    4,900 gcells     n/a   4.26 mm2, 72%
+run 24 2 lanes  ECO        -0.306    -38.178  0.112    n/a              0     4.27 mm2, 72%
+run 25 2 lanes  route      -1.347    n/a      0.036    n/a              n/a   n/a
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -69,6 +82,9 @@ with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
   shut every other cell out of the lane band.
 - ``route-02-grid-and-clock.rst``: runs 11 and 13, the grid after its fix,
   the antenna order and the clock tree that repair spent.
+- ``route-04-read-path-clock.rst``: runs 21 to 23, the SRAM reads, a clock
+  branch per SRAM port, the tree trials and the repair rounds at global
+  route.
 
 Runs 1 and 2 placed four lanes at 62% with the die limit lifted on the
 command line (``DIE_AREA_LIMIT=8000000``), since that netlist gives a 7.95 mm2
