@@ -280,6 +280,21 @@ def reason(worst, count, unplaced):
     return f"{count} stacks went in, but its worst pin ({name} at {x:.0f}, {y:.0f}) lies away from them"
 
 
+def risen(args):
+    with open(args.floorplan) as handle:
+        plan = json.load(handle)
+    for rail, supply in (("VDD", args.supply), ("VSS", 0.0)):
+        before = read_drops(f"{args.before}_{rail}.csv", supply, rail)
+        after = read_drops(f"{args.after}_{rail}.csv", supply, rail)
+        tiles = lane_tiles(before, plan)
+        worst_before = worst_by_region(before, plan, tiles)
+        worst_after = worst_by_region(after, plan, tiles)
+        for region in REGIONS:
+            old, new = (percent(worst[region][0], args.supply) for worst in (worst_before, worst_after))
+            if float(new[:-1]) > float(old[:-1]):
+                print(f"{region} {rail} {old} to {new}")
+
+
 def percent(drop, supply):
     return f"{100.0 * drop / supply:.3f}%"
 
@@ -317,8 +332,14 @@ def main():
     step.add_argument("--limits", required=True, help="limits file with ir_drop_pct")
     step.add_argument("--out", required=True)
 
+    step = steps.add_parser("risen", help="regions whose worst drop rose")
+    step.add_argument("--floorplan", required=True)
+    step.add_argument("--before", required=True)
+    step.add_argument("--after", required=True)
+    step.add_argument("--supply", type=float, required=True)
+
     args = parser.parse_args()
-    {"simulate": simulate, "hotspots": hotspots, "regions": regions}[args.step](args)
+    {"simulate": simulate, "hotspots": hotspots, "regions": regions, "risen": risen}[args.step](args)
     return 0
 
 

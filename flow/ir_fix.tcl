@@ -33,24 +33,32 @@ proc um {value} {
     return [expr {round($value * $::dbu)}]
 }
 
+# Clock sinks of clk as the skew counts them: register clock pins and the
+# macros' clock pins.
+proc clock_sinks {} {
+    set sinks [all_registers -clock_pins -rise_clock [get_clocks clk]]
+    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    foreach pin [get_pins -of_objects $macros -filter "name =~ *CLK"] {
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk] >= 0} { lappend sinks $pin }
+    }
+    return $sinks
+}
+
 proc timing {tag} {
     report_clock_arrivals clk $::reports/irfix_clock_$tag.txt
     set file [open $::reports/irfix_clock_$tag.txt]
     set text [read $file]
     close $file
-    if {![regexp {clk skew with the macro pins: ([-\d.]+) ns} $text -> skew]
-        || ![regexp {arrival ([-\d.]+) to ([-\d.]+) ns} $text -> early late]} {
-        error "no clk arrivals in $::reports/irfix_clock_$tag.txt"
+    if {![regexp {clk skew with the macro pins: ([-\d.]+) ns} $text -> skew]} {
+        error "no clk skew in $::reports/irfix_clock_$tag.txt"
     }
-    foreach {line arrival} [regexp -all -inline -line {^\S+\s+([-\d.]+) ns, } $text] {
-        set early [expr {min($early, $arrival)}]
-        set late [expr {max($late, $arrival)}]
-    }
+    set arrivals [lmap sink [clock_sinks] { get_property $sink arrival_max_rise }]
     return [dict create \
         setup [format %.3f [worst_slack -max -corner slow]] \
         tns [format %.3f [total_negative_slack -max -corner slow]] \
         hold [format %.3f [worst_slack -min]] \
-        skew [format %.3f $skew] early $early late $late]
+        skew [format %.3f $skew] \
+        early [tcl::mathfunc::min {*}$arrivals] late [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # The worst setup and hold slack must not fall and the skew must not grow,
@@ -542,9 +550,11 @@ check_placement
 
 # TIMING WITH THE STACKS
 # A stack beside a wire adds to its capacitance. Where the worst setup or
-# hold slack falls or the skew grows, the stacks within 1 um of the nets on
-# the paths now past the old figure go out again (of any clock net, for the
-# skew), up to three times, and then all that are left.
+# hold slack falls or the skew grows, the stacks within 5 um of the nets on
+# the paths now past the old figure go out again (for the skew, the clock
+# paths of the sinks now earlier or later than the old extremes), up to three
+# times, and then all that are left. The extraction counts neighbours about
+# ten tracks away, hence the 5 um.
 proc path_nets {kind limit} {
     set nets [dict create]
     foreach path_end [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 -slack_max $limit] {
@@ -557,9 +567,34 @@ proc path_nets {kind limit} {
     return [dict values $nets]
 }
 
+# The timer's fan-in stops at a clock pin, so the clock path is walked back
+# net by net through each driver's clock input.
+proc clock_path_nets {early late} {
+    set nets [dict create]
+    foreach sink [clock_sinks] {
+        set arrival [get_property $sink arrival_max_rise]
+        if {$arrival >= $early && $arrival <= $late} continue
+        set net [[sta::sta_to_db_pin $sink] getNet]
+        while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            set net NULL
+            foreach iterm [$driver getITerms] {
+                set input [$iterm getNet]
+                if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "CLOCK"} { set net $input }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
 proc stacks_near {nets} {
     global added_stacks bin
-    set reach 1000
+    set reach 5000
     array set by_bin {}
     set position 0
     foreach stack $added_stacks {
@@ -614,9 +649,7 @@ for {set pass 1} {[llength [worse $timing_stacks $timing_before]] && [llength $a
             lappend nets {*}[path_nets min [expr {[dict get $timing_before hold] - 0.0005}]]
         }
         if {[dict get $timing_stacks skew] > [dict get $timing_before skew]} {
-            foreach net [$block getNets] {
-                if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
-            }
+            lappend nets {*}[clock_path_nets [dict get $timing_before early] [dict get $timing_before late]]
         }
         set culprits [stacks_near $nets]
     }
@@ -631,10 +664,8 @@ for {set pass 1} {[llength [worse $timing_stacks $timing_before]] && [llength $a
     puts "timing with the stacks: $timing_stacks"
 }
 
-if {$stacks_out > 0} {
-    solve_rails stacks
-    set map stacks
-}
+solve_rails stacks
+set map stacks
 
 set file [open $reports/irfix_stacks.txt w]
 foreach stack $added_stacks {
@@ -752,11 +783,31 @@ proc reroute {edit} {
         -droute_time_limit $::env(DETAILED_ROUTE_SECONDS)
 }
 
+# The worst drop on either rail in each 10 um square of the last map
+proc drop_bins {tag} {
+    global work supply dbu
+    array set worst {}
+    foreach rail {VDD VSS} {
+        set handle [open $work/${tag}_$rail.csv]
+        gets $handle
+        while {[gets $handle line] >= 0} {
+            lassign [split $line ,] instance terminal layer x y volts
+            set drop [expr {$rail eq "VDD" ? $supply - $volts : $volts}]
+            set key "[expr {int($x / 10)}],[expr {int($y / 10)}]"
+            if {![info exists worst($key)] || $drop > $worst($key)} { set worst($key) $drop }
+        }
+        close $handle
+    }
+    return [array get worst]
+}
+
 # Each buffer takes the free row site nearest its target, at least half the
-# spread from where it was, so that no other cell has to give way. A buffer
-# with no such site stays.
+# spread from where it was and in a square of the map that is cooler than
+# its own, so that no other cell has to give way and no hotter spot forms.
+# A buffer with no such site stays.
 proc free_sites {moves} {
-    global block dbu spread
+    global block dbu spread map
+    array set drop [drop_bins $map]
     set bin 10000
     array set taken {}
     foreach inst [$block getInsts] {
@@ -781,6 +832,8 @@ proc free_sites {moves} {
         lassign $move inst from_x from_y target_x target_y
         set width [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
+        set square "[expr {($from_x + $width / 2) / ($dbu * 10)}],[expr {($from_y + $height / 2) / ($dbu * 10)}]"
+        set here [expr {[info exists drop($square)] ? $drop($square) : 0.0}]
         set best ""
         foreach row [$block getRows] {
             lassign [$row getOrigin] row_x row_y
@@ -792,6 +845,8 @@ proc free_sites {moves} {
                 set cost [expr {hypot($x - $target_x, $row_y - $target_y)}]
                 if {$best ne "" && $cost >= [lindex $best 0]} continue
                 if {hypot($x - $from_x, $row_y - $from_y) < $spread / 2} continue
+                set square "[expr {($x + $width / 2) / ($dbu * 10)}],[expr {($row_y + $height / 2) / ($dbu * 10)}]"
+                if {[info exists drop($square)] && $drop($square) >= $here} continue
                 set free 1
                 for {set bx [expr {$x / $bin}]} {$bx <= ($x + $width) / $bin && $free} {incr bx} {
                     for {set by [expr {$row_y / $bin}]} {$by <= ($row_y + $height) / $bin && $free} {incr by} {
@@ -838,6 +893,15 @@ if {[llength $moves]} {
     set timing_after [timing moved]
     puts "timing with the moves: $timing_after"
     set taken_back [worse $timing_after $timing_stacks]
+
+    # A moved buffer's driver sees a new wire and draws more or less, so the
+    # moves must not raise any region's worst drop either.
+    solve_rails moved
+    set risen [exec python3 flow/ir_fix.py risen --floorplan $flow_dir/floorplan.json --before $work/$map \
+        --after $work/moved --supply $supply]
+    foreach line [split [string trim $risen] "\n"] {
+        if {$line ne ""} { lappend taken_back "drop in $line" }
+    }
     if {[llength $taken_back]} {
         puts "moves taken back: [join $taken_back {, }]"
         reroute {
