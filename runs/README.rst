@@ -52,6 +52,8 @@ run 24 2 lanes  tree       0.339     0.000    0.100    n/a              n/a   4.
 run 24 2 lanes  route      -1.364    -51.787  0.063    4,900 gcells     n/a   4.26 mm2, 72%
 run 24 2 lanes  ECO        -0.306    -38.178  0.112    n/a              0     4.27 mm2, 72%
 run 25 2 lanes  route      -1.347    n/a      0.036    n/a              n/a   n/a
+run 26 2 lanes  ECO        -0.306    -38.178  0.112    4,900 gcells     0     4.27 mm2, 72%
+run 27 2 lanes  IR repair  -0.306    -38.178  0.112    n/a              0     4.27 mm2, 72%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -141,3 +143,11 @@ Whole sign-off runs
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 04.
+- ``signoff-06-run26.rst``: the run 26 layout (d407488), SIGNOFF OPEN on
+  setup alone (-0.100 ns); sign-off 05 on run 24 was stopped once its
+  parasitics check had failed.
+
+Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
+whose extraction refused 26 shorts. Runs 26 and 27 are ``make flow`` at
+d407488 and at 909d25d; run 27's IR repair stage kept no stack and no
+clock buffer move, so its layout is run 26's.
