@@ -141,13 +141,15 @@ Whole sign-off runs
   and its reports went with it.
 - ``signoff-04-run19.rst``: the run 19 layout, and run 20 after it.
 
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of sign-off 04.
 - ``signoff-06-run26.rst``: the run 26 layout (d407488), SIGNOFF OPEN on
   setup alone (-0.100 ns); sign-off 05 on run 24 was stopped once its
   parasitics check had failed.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
-whose extraction refused 26 shorts. Runs 26 and 27 are ``make flow`` at
-d407488 and at 909d25d; run 27's IR repair stage kept no stack and no
-clock buffer move, so its layout is run 26's.
+whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
+is ``make flow`` after 9f19c90 with the IR repair stage as it stood during
+the run; that stage kept no stack and no clock buffer move, so its layout
+is run 26's.
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures
+of sign-off 06.
