@@ -54,6 +54,7 @@ run 24 2 lanes  ECO        -0.306    -38.178  0.112    n/a              0     4.
 run 25 2 lanes  route      -1.347    n/a      0.036    n/a              n/a   n/a
 run 26 2 lanes  ECO        -0.306    -38.178  0.112    4,900 gcells     0     4.27 mm2, 72%
 run 27 2 lanes  IR repair  -0.306    -38.178  0.112    n/a              0     4.27 mm2, 72%
+run 28 2 lanes  IR repair  -0.306    -38.187  0.112    n/a              0     4.27 mm2, 72%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -149,7 +150,8 @@ Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
 is ``make flow`` after 9f19c90 with the IR repair stage as it stood during
 the run; that stage kept no stack and no clock buffer move, so its layout
-is run 26's.
+is run 26's. Run 28 is ``make flow`` at d67ba2b, made by the landing check:
+its IR repair stage kept 671 stacks and no clock buffer move.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 06.

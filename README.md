@@ -53,6 +53,23 @@ as the last layout stage (records in `runs/`); layout runs are in
 | DRC and LVS | clean, no waiver | 0 DRC markers (the kit's SRAMs as black boxes), LVS clean | sign-off 06 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack open | sign-off 06 |
 
+The IR hot-spot stage (`flow/ir_fix.tcl`, run record `runs/ir-02-hot-spots.rst`)
+came after d407488, so sign-off 06's layout does not have it. On run 28, which
+is `make flow` at d67ba2b (run 26 with the stage), it kept 671 local stacks and
+no clock buffer move; setup, hold and skew stayed as in run 26. Its own drop map
+(virus overlap window, typical, worst pin per region, % of 1.2 V) reads:
+
+| region | VDD before | VDD after | VSS before | VSS after | after at 1.25 x (VDD / VSS) |
+|---|---|---|---|---|---|
+| lane 0 | 1.034% | 0.906% | 0.898% | 0.865% | 1.133% / 1.082% |
+| lane 1 | 1.041% | 0.981% | 0.986% | 0.986% | 1.226% / 1.233% |
+| store band | 1.015% | 0.977% | 1.055% | 0.963% | 1.222% / 1.204% |
+| estimate block | 1.071% | 0.952% | 0.967% | 0.846% | 1.191% / 1.057% |
+| south strip | 1.017% | 0.884% | 0.921% | 0.804% | 1.105% / 1.005% |
+
+Lane 1 VSS did not improve: its worst pin lies away from the 32 stacks the
+stage placed there. No sign-off has judged run 28.
+
 Flat timing across a hierarchy does not apply: the block is one flat level.
 Global routing still ends with overflow in the store channels (about 4,900
 gcells), which detailed routing clears to no marker; see
