@@ -64,8 +64,11 @@ SIGNOFF_STEPS = flow views signoff-run checks
 
 .PHONY: signoff signoff-run
 
+# cores of the sign-off run, pinned so that runs repeat
+SIGNOFF_JOBS ?= 8
+
 signoff-run:
-	signoff run signoff/$(TOP).toml -D flow=$(FLOW_DIR)
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS)
 
 signoff:
 	@passed=0; failed=0; missed=""; \
