@@ -38,7 +38,7 @@ endef
 flow: finish
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/common.sdc $(SDC_FILE)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings.mk constraints/common.sdc $(SDC_FILE)
 SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
   SYNTH_OUT=$(FLOW_DIR)/reports SYNTH_NETLIST=$(FLOW_DIR)/synth.v SYNTH_PARAMETERS="$(PARAMETERS)"
 

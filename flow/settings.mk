@@ -9,9 +9,14 @@ export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-export SLOW_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Cell timing comes from the platform's Liberty too (revision 0.1.3), which is
+# what sign-off reads. The kit's newer one (0.1.4) is slower on weak gates into
+# large loads: on run 26 the flow read -0.306 ns with it and -0.149 ns with the
+# platform's, where sign-off 06 found -0.100 ns. The SRAM views stay the kit's.
+CELL_LIB = $(PLATFORM_DIR)/lib
+export SLOW_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 export SETRC_FILE = flow/set_rc.tcl
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
