@@ -6,10 +6,8 @@ set_thread_count $::env(THREADS)
 # LIBRARIES
 # Slow corner first, since the first file sets the units; the SRAM views last.
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
+# The flow's slow list, cells first: the Liberty that sign-off reads.
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
 
 # Scan flops are swapped in after the floorplan, so synthesis maps to plain
 # flops only. Delay cells are left to hold repair.
