@@ -47,8 +47,13 @@ def main():
     core_area = (cell_area + macro_area) / utilization
 
     # OUTLINE
-    core_width = snap(math.sqrt(core_area / aspect), SITE_WIDTH)
-    core_height = snap(core_width * aspect, ROW_HEIGHT)
+    # A frozen outline is taken as it stands, otherwise the cells set it.
+    if env.get("CORE_WIDTH") and env.get("CORE_HEIGHT"):
+        core_width = snap(float(env["CORE_WIDTH"]), SITE_WIDTH)
+        core_height = snap(float(env["CORE_HEIGHT"]), ROW_HEIGHT)
+    else:
+        core_width = snap(math.sqrt(core_area / aspect), SITE_WIDTH)
+        core_height = snap(core_width * aspect, ROW_HEIGHT)
     margin_x = float(env["CORE_MARGIN"])
     margin_y = snap(margin_x, ROW_HEIGHT)
     die_width = core_width + 2 * margin_x

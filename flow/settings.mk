@@ -33,6 +33,10 @@ export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 12.0
 export DIE_AREA_LIMIT = 6041600
+# The outline is frozen with the RTL (die 3004.32 x 2010.96 um). A change of
+# cell library moved the derived one by a site, over the die area goal.
+export CORE_WIDTH = 2980.32
+export CORE_HEIGHT = 1988.28
 export STORE_CHANNEL_A = 130
 export STORE_CHANNEL_B = 170
 export ESTIMATE_CHANNEL = 130
