@@ -26,7 +26,8 @@ puts $before
 # round starts from a new extraction, since in run 19 the router took a net
 # of the first round on a detour (a buf_1 into 564 fF) that only the
 # extraction after it showed. No buf_1 or buf_2 is added, as in the route
-# stage. The reset trees stay held as in the earlier stages.
+# stage. The reset trees stay held as in the earlier stages, and so do the port
+# buffers.
 source flow/reset_nets.tcl
 set reset_nets [reset_tree_nets]
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
@@ -36,6 +37,7 @@ foreach round {1 2} {
     }
     foreach net $reset_nets { $net setDoNotTouch 1 }
     hold_clock_trees 1
+    hold_port_buffers 1
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -45,6 +47,7 @@ foreach round {1 2} {
     global_route -end_incremental
     foreach net $reset_nets { $net setDoNotTouch 0 }
     hold_clock_trees 0
+    hold_port_buffers 0
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \

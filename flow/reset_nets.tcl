@@ -31,3 +31,19 @@ proc hold_clock_trees {held} {
         }
     }
 }
+
+# Port buffers are held through the routed repairs. Setup repair on the
+# routed design took out the buffers of scan_in[3] and scan_in[7], and
+# sign-off's electrical check wants a buffer at every port.
+proc hold_port_buffers {held} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        $net setDoNotTouch $held
+        foreach iterm [$net getITerms] {
+            if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] setDoNotTouch $held
+            }
+        }
+    }
+}
