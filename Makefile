@@ -79,11 +79,11 @@ route: cts
 
 # ECO
 # A round of repair on the routed design, rerouting only what it touched.
-ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/set_rc.tcl flow/eco.tcl flow/extract.tcl flow/scale_spef.py flow/read_design.tcl $(PNR_SETTINGS) flow/route_layers.tcl \
+ECO_INPUTS = $(FLOW_DIR)/route.odb flow/settings.mk flow/set_rc.tcl flow/eco.tcl flow/useful_skew.tcl flow/extract.tcl flow/scale_spef.py flow/read_design.tcl $(PNR_SETTINGS) flow/route_layers.tcl \
   flow/reset_nets.tcl flow/repair_modes.tcl constraints/common.sdc $(SDC_FILE)
 
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(PNR_RUN) flow/eco.tcl)
+	$(call stage,eco,$(ECO_INPUTS),$(SIGNOFF_LIBS) $(PNR_RUN) flow/eco.tcl)
 
 # IR REPAIR
 # The virus run on the ECO netlist gives the activity over the overlap
@@ -101,7 +101,7 @@ irfix: eco
 	  && printf "%s\n" $(CELL_MODELS) $(IRFIX_DIR)/eco.v tb/smg_tb.sv tests/ir_virus/ir_virus_dump.sv > $(IRFIX_DIR)/virus.f \
 	  && $(PYTHON) flow/ir_fix.py simulate --work $(IRFIX_DIR) --sim "$(call SIM_CELL_RUN,$(IRFIX_DIR)/virus.f,smg_tb)" \
 	    --skip $(IRFIX_WINDOW_SKIP) --cycles $(IRFIX_WINDOW_CYCLES) --timeout $(IRFIX_SIM_SECONDS) \
-	  && $(PNR_RUN) flow/ir_fix.tcl)
+	  && $(SIGNOFF_LIBS) $(PNR_RUN) flow/ir_fix.tcl)
 
 # FINISH
 # Checks, timing of every mode on extracted wires, the hand-off DEF and
@@ -113,8 +113,8 @@ FINISH_INPUTS = $(FLOW_DIR)/$(FINISH_FROM).odb flow/settings.mk flow/set_rc.tcl 
   flow/clock_report.tcl flow/gds.py flow/picture.tcl constraints/common.sdc $(SDC_FILES)
 
 finish: $(FINISH_FROM)
-	$(call stage,finish,$(FINISH_INPUTS),FINISH_FROM=$(FINISH_FROM) $(PNR_RUN) flow/finish.tcl \
-	  && for mode_name in $(MODES); do STAGE=final MODE=$$mode_name $(PNR_RUN) flow/report_modes.tcl || exit 1; done \
+	$(call stage,finish,$(FINISH_INPUTS),FINISH_FROM=$(FINISH_FROM) $(SIGNOFF_LIBS) $(PNR_RUN) flow/finish.tcl \
+	  && for mode_name in $(MODES); do STAGE=final MODE=$$mode_name $(SIGNOFF_LIBS) $(PNR_RUN) flow/report_modes.tcl || exit 1; done \
 	  && $(KLAYOUT_PYTHON) flow/gds.py && PICTURE_DEF=$(FLOW_DIR)/final.def $(MAKE) --no-print-directory picture)
 
 # VIEWS AND CHECKS

@@ -9,15 +9,23 @@ export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-# Cell timing comes from the platform's Liberty too (revision 0.1.3), which is
-# what sign-off reads. The kit's newer one (0.1.4) is slower on weak gates into
-# large loads: on run 26 the flow read -0.306 ns with it and -0.149 ns with the
-# platform's, where sign-off 06 found -0.100 ns. The SRAM views stay the kit's.
-CELL_LIB = $(PLATFORM_DIR)/lib
-export SLOW_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+# The stages on the routed design (ECO, IR repair, finish) time the cells with
+# the platform's Liberty (revision 0.1.3), which is what sign-off reads. The
+# kit's newer one (0.1.4), which the stages up to routing keep, is slower on
+# weak gates into large loads: on run 26 the flow read -0.306 ns with it and
+# -0.149 ns with the platform's, where sign-off 06 found -0.100 ns. Run 29
+# took the platform's Liberty from synthesis on, and its placement came out
+# worse (-0.339 ns after the ECO, against -0.095 ns on run 28's route).
+CELL_LIB = $(PLATFORM_DIR)/lib
+SIGNOFF_SLOW_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SIGNOFF_FAST_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+SIGNOFF_LIBS = SLOW_LIB_FILES="$(SIGNOFF_SLOW_LIB_FILES)" FAST_LIB_FILES="$(SIGNOFF_FAST_LIB_FILES)"
 export SETRC_FILE = flow/set_rc.tcl
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \

@@ -68,7 +68,7 @@ check-recurrence:
 # CLOCK SKEW
 SKEW_LIMIT ?= 0.6
 SKEW_CORNERS = slow typ fast
-export TYP_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
 check-skew:
