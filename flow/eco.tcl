@@ -26,9 +26,13 @@ puts $before
 # round starts from a new extraction, since in run 19 the router took a net
 # of the first round on a detour (a buf_1 into 564 fF) that only the
 # extraction after it showed. No buf_1 or buf_2 is added, as in the route
-# stage. The reset trees stay held as in the earlier stages, and so do the port
-# buffers.
+# stage. The reset trees stay held as in the earlier stages, and ports left
+# bare get their buffers back. Setup repair stopped at -0.095 ns on run 28's
+# route, on paths from registers that launch late in their own tree, so the
+# second round first takes the clocks of such registers one level up the tree
+# (useful_skew.tcl).
 source flow/reset_nets.tcl
+source flow/useful_skew.tcl
 set reset_nets [reset_tree_nets]
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 foreach round {1 2} {
@@ -37,17 +41,21 @@ foreach round {1 2} {
     }
     foreach net $reset_nets { $net setDoNotTouch 1 }
     hold_clock_trees 1
-    hold_port_buffers 1
     remove_fillers
     global_route -start_incremental
+    if {$round == 2} {
+        # at most 20 registers, 150 um from the leaf buffer, 8 loads on a net
+        # as the cell library's default limit, 0.1 ns of setup kept in hand
+        puts "useful skew: [advance_launch_clocks 20 150 8 0.1 $::env(HOLD_SLACK_MARGIN)] registers moved"
+    }
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    puts "port buffers: [buffer_bare_ports] added"
     detailed_placement
     global_route -end_incremental
     foreach net $reset_nets { $net setDoNotTouch 0 }
     hold_clock_trees 0
-    hold_port_buffers 0
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \

@@ -32,18 +32,49 @@ proc hold_clock_trees {held} {
     }
 }
 
-# Port buffers are held through the routed repairs. Setup repair on the
-# routed design took out the buffers of scan_in[3] and scan_in[7], and
-# sign-off's electrical check wants a buffer at every port.
-proc hold_port_buffers {held} {
-    foreach port [[ord::get_db_block] getBTerms] {
+# Ports that the routed repairs leave bare get a buffer of their own again,
+# at the pin. Delay cells count as buffers, since hold repair sizes some port
+# buffers into them. Setup repair on run 28's route took out the buffers behind
+# scan_in[3] and scan_in[7], although they were held, and sign-off's
+# electrical check wants a buffer at every port.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    foreach port [$block getBTerms] {
         set net [$port getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        $net setDoNotTouch $held
+        set input [expr {[$port getIoType] eq "INPUT"}]
+        set bare 0
         foreach iterm [$net getITerms] {
-            if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
-                [$iterm getInst] setDoNotTouch $held
-            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "sg13g2_antennanp"} continue
+            if {$input != [$iterm isInputSignal]} continue
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} { set bare 1 }
         }
+        if {!$bare} continue
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 + 20 * $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set name "[string map {[ _ ] {}} [$port getName]]_port_buffer"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set inner_net [odb::dbNet_create $block "${name}_net"]
+        if {$input} {
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+                $iterm disconnect
+                $iterm connect $inner_net
+            }
+        } else {
+            $port disconnect
+            $port connect $inner_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner_net
+        incr added
+        puts "port buffer: [$port getName]"
     }
+    return $added
 }
