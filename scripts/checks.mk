@@ -14,7 +14,7 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
 CHECKS = check-scan check-reset-x check-recurrence check-assertions check-mutant-tests check-skew check-ir-regions \
   check-ir-bist check-ir-shift
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) ir-map
 
 checks:
 	@passed=0; failed=0; \
@@ -89,6 +89,12 @@ IR_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 
 check-ir-regions:
 	@$(PYTHON) scripts/check_ir_regions.py $(IR_DIR) $(IR_DEF)
+
+# drop map picture of both rails, for the run records
+IR_MAP ?= $(IR_DIR)/drop_map.png
+
+ir-map:
+	@$(PYTHON) scripts/ir_map.py $(IR_DIR) $(IR_MAP) --def $(IR_DEF)
 
 # IR DROP UNDER MEMORY BIST
 # test=bist runs on the netlist of the layout database with the block's nets
