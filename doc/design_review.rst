@@ -205,3 +205,15 @@ same way; no separate review of them has been held yet.
        registers, whose leaf buffer also gives the macro lead; the
        negative latency on the macro pins is gone.
      - run record ``route-04``; sign-off slack on the read paths; check-skew
+   * - C5
+     - Lane 1's accumulator update (``read_row`` to ``acc_im``) ran 3,063 um
+       between registers 361 um apart, because its multiplexers were placed
+       in store channel A and the east street, and the routed repair stopped
+       at -0.095 ns in the flow. Sign-off read -0.049 ns; with the kit's
+       newer Liberty in the flow it had read -0.306 ns against sign-off's
+       -0.100 ns.
+     - serious
+     - The ECO moves registers that launch late paths one level up their
+       clock tree (useful skew, never on an SRAM branch, under the fanout
+       limit) and times with the Liberty that sign-off reads.
+     - run record ``route-05``; sign-off slack; check-skew

@@ -432,6 +432,20 @@ These figures come from the kit's Liberty views, which are typical-process
 models of the macros, so the margins are estimates until the routed
 sign-off. The clock-to-output and setup are read from run 22's reports.
 
+Useful skew
+^^^^^^^^^^^
+
+The tree is built balanced, and the routed ECO then moves a few registers
+that launch late paths one level up their tree, about 0.2 ns earlier. A
+register moves only if the paths into it keep the gain plus 0.1 ns of setup
+and the paths out of it keep the gain plus the 0.1 ns hold margin, and never
+on an SRAM clock branch. A net that is full under the library's fanout limit
+of 8 gets a copy of its driver for the moved registers. On run 28's route
+nine registers moved (lane 1's ``read_row`` and ``update_bank[0]``, the
+sequencer's ``phase`` bits and one BIST compare stage), and setup at sign-off
+went from -0.049 to +0.062 ns (run record ``route-05``). check-skew counts
+these registers like any other sink.
+
 Area
 ^^^^
 

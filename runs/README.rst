@@ -55,6 +55,9 @@ run 25 2 lanes  route      -1.347    n/a      0.036    n/a              n/a   n/
 run 26 2 lanes  ECO        -0.306    -38.178  0.112    4,900 gcells     0     4.27 mm2, 72%
 run 27 2 lanes  IR repair  -0.306    -38.178  0.112    n/a              0     4.27 mm2, 72%
 run 28 2 lanes  IR repair  -0.306    -38.187  0.112    n/a              0     4.27 mm2, 72%
+run 29 2 lanes  ECO        -0.339    -12.648  0.129    n/a              0     4.24 mm2, 71%
+28a    2 lanes  ECO        -0.095    -1.750   0.132    n/a              0     n/a
+28g    2 lanes  ECO        -0.013    -0.013   0.132    n/a              0     n/a
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -88,6 +91,8 @@ with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
 - ``route-04-read-path-clock.rst``: runs 21 to 23, the SRAM reads, a clock
   branch per SRAM port, the tree trials and the repair rounds at global
   route.
+- ``route-05-liberty-useful-skew.rst``: runs 28 to 30, the Liberty that
+  sign-off reads, the ECO trials on run 28's route and the useful skew.
 
 Runs 1 and 2 placed four lanes at 62% with the die limit lifted on the
 command line (``DIE_AREA_LIMIT=8000000``), since that netlist gives a 7.95 mm2
@@ -152,6 +157,11 @@ is ``make flow`` after 9f19c90 with the IR repair stage as it stood during
 the run; that stage kept no stack and no clock buffer move, so its layout
 is run 26's. Run 28 is ``make flow`` at d67ba2b, made by the landing check:
 its IR repair stage kept 671 stacks and no clock buffer move.
+
+Run 29 is ``make flow`` at 0073673, with the platform's Liberty from
+synthesis on. Rows 28a and 28g are ECO trials on run 28's route with the
+platform's Liberty, 28a with the ECO as it stood and 28g with useful skew
+(``route-05-liberty-useful-skew.rst``, which also has the trials between).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 06.
