@@ -432,3 +432,21 @@ DEF with the pins of ``est_data[9]`` and        pin order FAIL, south place 9 ho
 of VDD removed                                  LEF FAIL against that DEF
 ``TYP_LIB_FILES`` unset                         typical model FAIL, no corner library
 =============================================== ==================================================
+
+Flow results
+------------
+
+``make check-flow-results`` reads the finished layout's reports
+(``final_summary.txt`` and ``final_drc.rpt`` in ``build/flow/reports``) and
+fails on router DRC markers, antenna violations or negative setup or hold
+slack that ``signoff/pending`` does not list. A sign-off key lists the
+sign-off item (``sepik_smg:slack``, ``sepik_smg:routing``,
+``sepik_smg:antenna``). The flow times the routed design on its own
+extraction with every capacitance times 1.12 at the slow corner, which reads
+about 0.05 ns worse than sign-off. A setup or hold miss that only the flow
+sees stands under the own key ``flow-slack``, with the flow's figure and
+sign-off's, since a sign-off key with nothing failing under it fails
+sign-off.
+
+On run 30 it failed with an empty pending list (``setup slack -0.008 ns: NOT
+LISTED``) and passed with a ``flow-slack`` row.

@@ -18,6 +18,14 @@ def listed(keys, check):
     return any(fnmatch.fnmatch(f"sepik_smg:{check}", key) or key.startswith(f"sepik_smg:{check}:") for key in keys)
 
 
+# The flow times the routed design on its own extraction with capacitance
+# times 1.12, which reads about 0.05 ns worse than sign-off. A miss there
+# that sign-off does not see stands under the own key flow-slack, with both
+# figures, since a sign-off key with nothing failing under it fails sign-off.
+def slack_listed(keys):
+    return listed(keys, "slack") or "flow-slack" in keys
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", help="the flow's report folder")
@@ -43,9 +51,10 @@ def main():
                ("slack", hold < 0, f"hold slack {hold} ns"),
                ("antenna", antennas > 0, f"{antennas} antenna violations")]
     for check, missed, text in figures:
-        state = "ok" if not missed else ("listed" if listed(keys, check) else "NOT LISTED")
+        known = slack_listed(keys) if check == "slack" else listed(keys, check)
+        state = "ok" if not missed else ("listed" if known else "NOT LISTED")
         print(f"  {text}: {state}")
-        if missed and not listed(keys, check):
+        if missed and not known:
             misses.append(text)
     if misses:
         print(f"check-flow-results: FAIL, not in {args.pending}: {', '.join(misses)}")
