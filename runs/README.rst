@@ -150,6 +150,9 @@ Whole sign-off runs
 - ``signoff-06-run26.rst``: the run 26 layout (d407488), SIGNOFF OPEN on
   setup alone (-0.100 ns); sign-off 05 on run 24 was stopped once its
   parasitics check had failed.
+- ``signoff-07-run28.rst``: ``make signoff`` from a clean checkout of
+  402ee1e, which rebuilt run 28; SIGNOFF OPEN on setup alone (-0.100 ns),
+  IR 0.812% after the IR repair stage.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
