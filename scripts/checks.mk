@@ -14,7 +14,7 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
 CHECKS = check-scan check-reset-x check-recurrence check-assertions check-mutant-tests check-skew check-ir-regions \
   check-ir-bist check-ir-shift
 
-.PHONY: checks $(CHECKS) ir-map
+.PHONY: checks $(CHECKS) ir-map record-picture
 
 checks:
 	@passed=0; failed=0; \
@@ -89,6 +89,15 @@ IR_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 
 check-ir-regions:
 	@$(PYTHON) scripts/check_ir_regions.py $(IR_DIR) $(IR_DEF)
+
+# layout picture for the run records
+PICTURE_PIXELS ?= 450
+RECORD_PICTURE ?= $(FLOW_DIR)/reports/record.png
+
+record-picture:
+	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PIXELS=$(PICTURE_PIXELS) PICTURE_FILE=$(RECORD_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) scripts/record_picture.tcl > $(FLOW_DIR)/logs/record_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/record_picture.log; exit 1; }
+	@echo "record-picture: wrote $(RECORD_PICTURE)"
 
 # drop map picture of both rails, for the run records
 IR_MAP ?= $(IR_DIR)/drop_map.png
