@@ -2,7 +2,11 @@
 # The views read the finished layout's files and not the finish target, so a
 # copied layout in FLOW_DIR gets its views without a rerun of the flow.
 VIEWS_DIR = $(FLOW_DIR)/views
-# The typical corner's libraries are TYP_LIB_FILES of scripts/checks.mk.
+# The timing models take the cell Liberty that sign-off reads, at all three
+# corners, as the routed stages do. With the kit's newer Liberty the slow
+# model of run 30 asked for 6.74 ns where sign-off found 0.058 ns of slack.
+VIEW_LIBS = $(SIGNOFF_LIBS) TYP_LIB_FILES="$(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)"
 VIEW_CORNERS = slow typ fast
 # each corner's SPEF over the nominal extraction, as extract.tcl scales it
 VIEW_CAPACITANCE = slow=1.12 typ=1.0 fast=0.88
@@ -23,7 +27,7 @@ views: views-copy views-abstract $(addprefix views-,$(VIEW_CORNERS)) views-sdc
 
 # The check also holds the committed pin order against the layout.
 check-views:
-	@$(PYTHON) flow/check_views.py $(FLOW_DIR) $(VIEWS_DIR) $(TOP) --corners $(VIEW_CORNERS) \
+	@$(VIEW_LIBS) $(PYTHON) flow/check_views.py $(FLOW_DIR) $(VIEWS_DIR) $(TOP) --corners $(VIEW_CORNERS) \
 	  --capacitance $(VIEW_CAPACITANCE) --modes $(MODES) --constraints constraints --pin-order $(PIN_ORDER)
 
 # committed pin list
@@ -50,7 +54,7 @@ $(addprefix views-,$(VIEW_CORNERS)): views-%: views-inputs
 	$(call stage,views-$*,$(VIEWS_TCL_INPUTS) flow/extract.tcl flow/scale_spef.py constraints/common.sdc $(SDC_FILE),\
 	  mkdir -p $(VIEWS_WORK)/$* && sed -e /set_driving_cell/d constraints/common.sdc > $(VIEWS_WORK)/common.sdc \
 	  && cp $(SDC_FILE) $(VIEWS_SDC) \
-	  && VIEW=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)/$* VIEWS_SDC=$(VIEWS_SDC) $(PNR_RUN) flow/views.tcl \
+	  && VIEW=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)/$* VIEWS_SDC=$(VIEWS_SDC) $(VIEW_LIBS) $(PNR_RUN) flow/views.tcl \
 	  && mv $(VIEWS_WORK)/$*/$(TOP)_$*.spef $(VIEWS_DIR)/ && rm -rf $(VIEWS_WORK)/$*)
 
 views-sdc: views-inputs
