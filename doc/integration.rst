@@ -6,8 +6,8 @@ It sits beside the baseband channel, which abuts its south edge and feeds the
 estimate bus, and it is programmed from the chip's register bus on its west
 edge. Ports and registers are described in :doc:`interface`.
 
-Figures in these notes come from layout run 21 and its views, built and
-checked with ``make views`` at commit fe11052, unless a line names another
+Figures in these notes come from layout run 30 and its views, built and
+checked with ``make views`` at commit 872baa3, unless a line names another
 run.
 
 Placement and pins
@@ -83,19 +83,21 @@ the smallest input slew:
 ========= ===================== ===================== ===================
 corner    ``clk`` (ns)          ``reg_clk`` (ns)      ``clk`` min period
 ========= ===================== ===================== ===================
-slow      2.57 to 3.21          0.36 to 0.38          6.82 ns
-typical   1.63 to 2.09          0.23 to 0.25          4.22 ns
-fast      1.11 to 1.45          0.16 to 0.18          2.85 ns
+slow      1.92 to 2.51          0.38                  6.518 ns
+typical   1.26 to 1.68          0.24 to 0.25          4.118 ns
+fast      0.88 to 1.20          0.17 to 0.18          2.780 ns
 ========= ===================== ===================== ===================
 
-Run 21 does not close setup at slow. The flow's final timing misses by
-0.309 ns in ``func`` and ``bist`` (total -23.8 ns, worst at the lane 0 Gram
-clock gate), which is why the slow model's minimum period is above 6.51 ns.
-Hold passes by 0.107 ns there, and the shift mode has 16.3 ns of setup
-slack. The model sessions, which leave out the input drivers, read +1.42 ns
-of setup slack at typical and +1.92 ns at fast. The models leave out the
-exceptions given with ``-to``, among them the bounds between ``clk`` and
-``reg_clk``, so they can be tighter than the block.
+The models and the SPEF views take the cells from the same Liberty as
+sign-off, and the wires from the router's extraction with every capacitance
+times 1.12 at slow and 0.88 at fast. Sign-off's own extraction of this layout
+reads 5 to 11% more capacitance than the router's at every corner, so the
+slow views sit about 0.05 ns on the pessimistic side of sign-off. That is why
+the slow model asks for 6.518 ns: the flow's own timing of run 30 misses by
+0.008 ns on one endpoint, where sign-off finds +0.058 ns of setup slack and
++0.130 ns of hold slack (sign-off's slack check on run 30). The models leave
+out the exceptions given with ``-to``, among them the bounds between ``clk``
+and ``reg_clk``, so they can be tighter than the block.
 
 Supply feed points
 ------------------
@@ -120,7 +122,7 @@ VSS    south-west   19.50        38.84
 VSS    south-east   2984.82      38.84
 ====== ============ ============ ============
 
-The coordinates are the square centres from run 21's DEF.
+The coordinates are the square centres from run 30's DEF.
 
 IR drop share
 -------------
@@ -250,5 +252,5 @@ file                        content                                        make 
 The timing reports are the flow's final ones in ``FLOW_DIR/reports``
 (``final_<mode>_setup.txt``, ``final_<mode>_hold.txt`` and
 ``final_<mode>_summary.txt``). The IR reports come from the sign-off run's
-``ir`` folder. On run 21 the views took 80 s on four threads and about
-1.1 GB, most of it the GDS and the three SPEF files of 292 MB each.
+``ir`` folder. On run 30 the views took 95 s on four threads and about
+1.2 GB, most of it the GDS and the three SPEF files of 305 MB each.
