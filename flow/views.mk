@@ -71,8 +71,10 @@ SIGNOFF_STEPS = flow views signoff-run checks
 # cores of the sign-off run, pinned so that runs repeat
 SIGNOFF_JOBS ?= 8
 
+# The run writes its figures to runs/signoff.csv, which the record check of
+# later runs compares with; the release run's figures are the ones to keep.
 signoff-run:
-	signoff run signoff/$(TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --record
 
 signoff:
 	@passed=0; failed=0; missed=""; \
