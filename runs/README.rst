@@ -58,6 +58,9 @@ run 28 2 lanes  IR repair  -0.306    -38.187  0.112    n/a              0     4.
 run 29 2 lanes  ECO        -0.339    -12.648  0.129    n/a              0     4.24 mm2, 71%
 28a    2 lanes  ECO        -0.095    -1.750   0.132    n/a              0     n/a
 28g    2 lanes  ECO        -0.013    -0.013   0.132    n/a              0     n/a
+run 30 2 lanes  route      -1.364    -51.787  0.063    4,900 gcells     n/a   4.26 mm2, 72%
+run 30 2 lanes  ECO        -0.013    -0.013   0.132    n/a              0     n/a
+run 30 2 lanes  IR repair  -0.008    -0.008   0.132    n/a              0     4.27 mm2, 72%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -153,6 +156,8 @@ Whole sign-off runs
 - ``signoff-07-run28.rst``: ``make signoff`` from a clean checkout of
   402ee1e, which rebuilt run 28; SIGNOFF OPEN on setup alone (-0.100 ns),
   IR 0.812% after the IR repair stage.
+- ``signoff-08-run30.rst``: the whole run with the release bars on run 30;
+  29 checks pass, and record failed on the figures recorded from sign-off 06.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
@@ -165,6 +170,10 @@ Run 29 is ``make flow`` at 0073673, with the platform's Liberty from
 synthesis on. Rows 28a and 28g are ECO trials on run 28's route with the
 platform's Liberty, 28a with the ECO as it stood and 28g with useful skew
 (``route-05-liberty-useful-skew.rst``, which also has the trials between).
+Run 30 is ``make flow`` at ae97d1d: run 28's route bit for bit, then the
+ECO of 28g, the IR repair stage (2,055 stacks, 32 clock buffers moved) and
+the finish. From run 30 on, the routed stages time with the platform's
+Liberty, as sign-off does.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 06.
