@@ -136,11 +136,13 @@ bumps and package) belongs to the chip and must be budgeted there.
 ======================================= ============ ============ =============================
 case                                    VDD          VSS          run
 ======================================= ============ ============ =============================
-virus, typical, 1.0 x (limit 1.6%)      0.977%       0.793%       sign-off 04 on layout run 19
-memory BIST, slow (limit 1.6%)          1.100%       1.050%       check-ir-bist on layout run 19
+virus, typical, 1.0 x (limit 1.6%)      0.778%       0.690%       sign-off 08 on layout run 30
+memory BIST, slow (limit 1.6%)          1.040%       0.990%       check-ir-bist on layout run 30
+scan shift, slow (limit 1.6%)           0.451%       0.476%       check-ir-shift on layout run 30
 ======================================= ============ ============ =============================
 
-We have not measured run 21's IR drop for these notes.
+At 1.25 times the virus power the worst rail reads 0.972%, against 2%. The
+drop map and the drop per region are in run record ``signoff-08-run30``.
 
 Resets
 ------
