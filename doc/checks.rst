@@ -43,6 +43,10 @@ target                    measures                                     limit    
 ``make checks`` runs them all, with ``check-assertions`` below, and ends on a
 count of passes and failures.
 
+``make ir-map`` (the drop of both rails from sign-off's IR files, in 10 um
+bins) and ``make record-picture`` (the finished layout, 450 pixels high)
+draw the pictures of the run records. They judge nothing.
+
 Running them
 ------------
 
