@@ -3,17 +3,17 @@ sepik_smg,bench_lanes,2
 sepik_smg,bench_overlap_end_ns,232147
 sepik_smg,bench_overlap_start_ns,176786
 sepik_smg,bench_slot_cycles,16787
-sepik_smg,cell_area_um2,2.36714e+06
+sepik_smg,cell_area_um2,2.36315e+06
 sepik_smg,core_area_um2,5.92571e+06
 sepik_smg,die_area_um2,6.04157e+06
 sepik_smg,excepted_endpoints,468
 sepik_smg,exceptions,11
-sepik_smg,hold_slack_ns,0.119064
+sepik_smg,hold_slack_ns,0.129534
 sepik_smg,max_delays_ns,71.51
 sepik_smg,period_ns,6.51
-sepik_smg,power_mw,243.526
-sepik_smg,setup_slack_ns,-0.100341
+sepik_smg,power_mw,243.522
+sepik_smg,setup_slack_ns,0.057514
 sepik_smg,slot_lane_cycles,33574
 sepik_smg,synth_cells,111560
 sepik_smg,timed_endpoints,127934
-sepik_smg,wire_length_um,1.05906e+07
+sepik_smg,wire_length_um,1.05883e+07
