@@ -158,6 +158,9 @@ Whole sign-off runs
   IR 0.812% after the IR repair stage.
 - ``signoff-08-run30.rst``: the whole run with the release bars on run 30;
   29 checks pass, and record failed on the figures recorded from sign-off 06.
+- ``signoff-09-release.rst``: ``make signoff`` from a clean checkout of
+  b1fda51, which rebuilt run 30; SIGNOFF PASS and every own check passing.
+  Release 1.0 (tag ``v1.0``).
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
@@ -176,4 +179,4 @@ the finish. From run 30 on, the routed stages time with the platform's
 Liberty, as sign-off does.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of sign-off 06.
+of sign-off 09.
