@@ -161,6 +161,9 @@ Whole sign-off runs
 - ``signoff-09-release.rst``: ``make signoff`` from a clean checkout of
   b1fda51, which rebuilt run 30; SIGNOFF PASS and every own check passing.
   Release 1.0 (tag ``v1.0``).
+- ``signoff-10-release-bars.rst``: ``signoff run --release`` on run 30
+  after sign-off 09; SIGNOFF PASS, with ``record`` passing against sign-off
+  09's figures.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27

@@ -15,10 +15,9 @@ PASS (sign-off 09, `runs/signoff-09-release.rst`), with every own check
 passing. Setup at slow is +0.058 ns and hold at fast +0.130 ns in every
 mode, and DRC, LVS, IR and the electrical limits are clean. The commits
 after b1fda51 up to `v1.0` add only records, notes and the figures that run
-wrote. The run with the release bars (sign-off 08, in the working tree on
-the same layout) passed every check but `record`, which still compared with
-the figures of an earlier layout; that run was before sign-off 09 wrote
-them.
+wrote. `signoff run --release` on the same layout then ended SIGNOFF PASS
+as well, with `record` passing against sign-off 09's figures (sign-off 10,
+`runs/signoff-10-release-bars.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 51c2862 with `LANES` = 2. The
 outline is a 3:2 die of 3004.32 x 2010.96 um (6.04 mm2, the locked die area
@@ -56,6 +55,7 @@ figures are equal (records in `runs/`). Layout runs are in
 | equivalence | proved | passes (sign-off equiv and rtl); the flow's last netlist also proved by check-equiv | sign-off 08; check-equiv on run 30 |
 | DRC and LVS | clean, no waiver | 0 DRC markers (the kit's SRAMs as black boxes), LVS clean | sign-off 08 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | sign-off 09 |
+| release bars | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 checks pass, 4 not applicable | sign-off 10 |
 
 The IR hot-spot stage (`flow/ir_fix.tcl`, run record `runs/ir-02-hot-spots.rst`)
 runs in `make flow` after the ECO. On run 30 it added 2,055 local stacks and
