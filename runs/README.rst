@@ -61,6 +61,14 @@ run 29 2 lanes  ECO        -0.339    -12.648  0.129    n/a              0     4.
 run 30 2 lanes  route      -1.364    -51.787  0.063    4,900 gcells     n/a   4.26 mm2, 72%
 run 30 2 lanes  ECO        -0.013    -0.013   0.132    n/a              0     n/a
 run 30 2 lanes  IR repair  -0.008    -0.008   0.132    n/a              0     4.27 mm2, 72%
+run 31 2 lanes  route      0.014     0.000    0.083    2,271 gcells     n/a   4.22 mm2, 71%
+run 31 2 lanes  ECO        0.003     0.000    0.129    n/a              0     n/a
+run 32 2 lanes  route      -0.332    -2.796   0.053    3,127 gcells     n/a   4.28 mm2, 72%
+run 32 2 lanes  IR repair  -0.459    -3.531   0.135    n/a              0     4.29 mm2, 72%
+run 33 2 lanes  route      -1.000    -52.557  0.100    1,475 gcells     n/a   4.24 mm2, 72%
+run 34 2 lanes  route      -0.860    -7.590   0.100    1,836 gcells     n/a   4.25 mm2, 72%
+run 34 2 lanes  ECO        -0.312    -2.036   0.129    n/a              0     n/a
+run 35 2 lanes  route      -0.740    -20.993  -0.325   2,207 gcells     n/a   4.23 mm2, 71%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -96,6 +104,9 @@ with over 14 ns to spare (run 1: 14.78, run 2: 17.50, run 3: 15.50, run 4:
   route.
 - ``route-05-liberty-useful-skew.rst``: runs 28 to 30, the Liberty that
   sign-off reads, the ECO trials on run 28's route and the useful skew.
+- ``route-06-channel-overflow.rst``: runs 31 to 35, three attempts at a
+  global route without overflow (Metal5 straps out of the channels, a wider
+  central street, equal channels), none kept.
 
 Runs 1 and 2 placed four lanes at 62% with the die limit lifted on the
 command line (``DIE_AREA_LIMIT=8000000``), since that netlist gives a 7.95 mm2
@@ -180,6 +191,11 @@ Run 30 is ``make flow`` at ae97d1d: run 28's route bit for bit, then the
 ECO of 28g, the IR repair stage (2,055 stacks, 32 clock buffers moved) and
 the finish. From run 30 on, the routed stages time with the platform's
 Liberty, as sign-off does.
+
+Runs 31 to 35 are trials on the frozen netlist in a separate worktree at
+5b70f56, with the changes that ``route-06-channel-overflow.rst`` describes.
+Runs 33 and 35 went to global route only, on 4 threads. Runs 31 and 34
+stopped in the IR repair stage, so their last rows are the ECO's.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 09.

@@ -82,9 +82,15 @@ What is open:
   run record `runs/route-05-liberty-useful-skew.rst`). The flow's own timing,
   which scales capacitance by 1.12, still reads -0.008 ns on one endpoint;
   that stands in `signoff/pending` as `flow-slack` with sign-off's figure.
-- Global routing still ends with overflow in the store channels (about 4,900
-  gcells), which detailed routing clears to no marker; no attempt at zero
-  overflow has been made yet (`runs/route-04-read-path-clock.rst`).
+- Global routing still ends with overflow in the store channels (4,900
+  gcells, all against the adjusted capacity with free tracks), which
+  detailed routing clears to no marker. Three attempts at zero overflow
+  (Metal5 straps out of the channels, a wider central street, equal
+  channels) reached 1,475 gcells at best. Of the three routed trials, one
+  stopped in the IR repair stage on stray strap ends, and the other two
+  ended 0.31 and 0.46 ns short in the flow's timing after the ECO, with
+  less IR margin, so none was kept (`runs/route-06-channel-overflow.rst`). The item stands in
+  `signoff/pending` as `route-overflow`.
 - Lane 1's Gram logic spreads into store channel A and the east street; the
   useful skew wins the time back, not the wire.
 - Our own run of the kit's NWell rules on run 26's GDS showed NW.b1 markers
