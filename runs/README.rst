@@ -172,6 +172,8 @@ Whole sign-off runs
 - ``signoff-09-release.rst``: ``make signoff`` from a clean checkout of
   b1fda51, which rebuilt run 30; SIGNOFF PASS and every own check passing.
   Release 1.0 (tag ``v1.0``).
+- ``drc-01-sram-contents.rst``: the kit's DRC deck on run 30's GDS with
+  the SRAM layouts inside, and the NW.b1 markers of run 26.
 - ``signoff-10-release-bars.rst``: ``signoff run --release`` on run 30
   after sign-off 09; SIGNOFF PASS, with ``record`` passing against sign-off
   09's figures.

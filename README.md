@@ -89,14 +89,17 @@ What is open:
   channels) reached 1,475 gcells at best. Of the three routed trials, one
   stopped in the IR repair stage on stray strap ends, and the other two
   ended 0.31 and 0.46 ns short in the flow's timing after the ECO, with
-  less IR margin, so none was kept (`runs/route-06-channel-overflow.rst`). The item stands in
-  `signoff/pending` as `route-overflow`.
+  less IR margin, so none was kept (`runs/route-06-channel-overflow.rst`).
+  The item stands in `signoff/pending` as `route-overflow`.
 - Lane 1's Gram logic spreads into store channel A and the east street; the
   useful skew wins the time back, not the wire.
-- Our own run of the kit's NWell rules on run 26's GDS showed NW.b1 markers
-  inside the back-to-back store macros, with no cause found
-  (`runs/signoff-06-run26.rst`); sign-off's DRC checks the SRAMs as black
-  boxes.
+- Sign-off's DRC checks the SRAMs as black boxes. Our own run of the kit's
+  deck on run 30's GDS with the SRAM layouts inside found nothing but
+  off-grid points on the kit's own SRAM pin shapes; its extra rules and the
+  density rules were not judged there (`runs/drc-01-sram-contents.rst`).
+  The NW.b1 markers that an earlier run showed on run 26
+  (`runs/signoff-06-run26.rst`) are not on run 30, and their cause was not
+  found.
 - The hand-off abstract has not been tried in a chip-level route.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
