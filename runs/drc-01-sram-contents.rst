@@ -13,16 +13,16 @@ It ran every table of the deck except density, in four parallel parts.
 Results
 -------
 
-=================== ========= ==================================================
-tables              markers   note
-=================== ========= ==================================================
-36 tables           0         activ to vian, nwell, latchup, angle, pin,
-                              forbidden and the rest, each clean
-offgrid             12,288    every one inside an SRAM, on a zero-area
-                              Metal1 pin shape of the kit's own SRAM layout
-sg13g2_maximal      see below the extra rules
-density             not run   left out with ``--no_density``
-=================== ========= ==================================================
+=================== =========== ================================================
+tables              markers     note
+=================== =========== ================================================
+36 tables           0           activ to vian, nwell, latchup, angle, pin,
+                                forbidden and the rest, each clean
+offgrid             12,288      every one inside an SRAM, on a zero-area
+                                Metal1 pin shape of the kit's own SRAM layout
+sg13g2_maximal      not judged  stopped after two hours, see below
+density             not run     left out with ``--no_density``
+=================== =========== ================================================
 
 The offgrid markers are points such as (2774.241, 1915.04) um. We mapped
 all 12,288 onto the macro slots of ``floorplan.json``, and none lies
@@ -44,5 +44,7 @@ release layout is clean of them.
 The extra rules
 ---------------
 
-The sg13g2_maximal table had run for about an hour when this record was
-written. Its outcome is added below once it ends.
+The sg13g2_maximal table, the extra rules that sign-off's release bars
+leave out above 10,000 cells, had logged nothing past its setup after two
+hours (03:10 to 05:10), and we stopped it. Those rules are not judged on
+run 30, with or without the SRAM layouts.
