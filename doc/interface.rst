@@ -140,7 +140,10 @@ is pending. A carrier-slot whose tag is neither the current parity nor the
 previous one while that timeslot is still open (third case above) sets
 FLAGS.TAG and runs with the bank bound to its tag.
 
-Requests that meet in one ``clk`` cycle:
+Requests that meet in one ``clk`` cycle, counted as the core sees them: a
+register access in the cycle in which it acts, and a strobe, an estimate beat or
+the last beat of an output in the cycle after the one in which it is high or
+taken at the pins, since every one of them is registered there:
 
 - a strobe and a commit: the strobe acts on the state before the commit, so the
   commit waits for the next strobe; if a commit was pending, the strobe
@@ -228,6 +231,8 @@ address      name      access content
 0x03         FLAGS     W1C    sticky error flags, see below; writing 1 to a bit clears it
 0x04         BIST_FAIL RO     bit i set when macro i failed the last test (0-15 response
                               store, 16-23 estimate buffers)
+0x05         SLOTS     RO     bits 15:0 the number of carrier-slots finished since the core
+                              reset, modulo 65,536 (release 1.1; reserved in release 1.0)
 0x40-0x4F    CODE      RW     bank 0, code k = address-0x40: chip m at bits 2m+1:2m
 0x50-0x5F    WINDOW    RW     bank 0, code k = address-0x50: window offset in bits 6:0
 0x60         COUNT     RW     bank 0, number of codes K in bits 4:0
@@ -269,6 +274,34 @@ bit   name     set when
 ===== ======== =================================================================
 
 A FLAGS write and a new event on the same bit in one cycle leave the bit set.
+
+Finished carrier-slots
+----------------------
+
+SLOTS lets the host confirm, at each timeslot strobe, that every carrier-slot
+of the timeslot has left the block. A carrier-slot finishes when it leaves the
+flight, that is, once its last Gram beat and its last response beat have both
+been taken at the pins. If the later of the two is taken at the pins in ``clk``
+cycle T, the core sees it in cycle T+1, the carrier-slot finishes in that
+cycle, and SLOTS holds the new count from cycle T+2 on. STATUS.IN_FLIGHT falls on the same edge when no other
+carrier-slot is in flight. The count goes from 65,535 to 0 and counts on.
+
+A read acts in one ``clk`` cycle between the rise of ``reg_req`` and the rise
+of ``reg_ack``, and returns the count as it stands in that cycle:
+
+- a read that acts in the cycle in which a carrier-slot finishes (T+1) returns
+  the count without it, and the next read includes it;
+- every carrier-slot that finished before ``reg_req`` rose is counted, and none
+  that finished after ``reg_ack`` rose;
+- a write to SLOTS does nothing, and its bits 31:16 read 0.
+
+Only ``rst_n`` clears SLOTS. While it is asserted, and in the first cycle after
+its release, SLOTS is 0, so a read that acts then returns 0. A request held
+across the core reset acts after the release and returns 0, since no
+carrier-slot can finish within 265 beats of it. ``reg_rst_n`` alone, memory
+BIST and the clear of the carrier-slot state after a test leave the count as it
+is. A test starts only with no carrier-slot in flight, so no carrier-slot
+finishes while it runs.
 
 Memory BIST
 -----------

@@ -1,0 +1,83 @@
+diff --git a/design.json b/design.json
+index 3f05ab8..adb8c7f 100644
+--- a/design.json
++++ b/design.json
+@@ -1,30 +1,30 @@
+ {
+   "top": "sepik_smg",
+   "files": [
+-    "rtl/smg_pkg.sv",
+-    "rtl/smg_sync2.sv",
+-    "rtl/smg_reset_sync.sv",
+-    "rtl/smg_clock_gate.sv",
+-    "rtl/smg_sram_1p.sv",
+-    "rtl/smg_sram_2p.sv",
+-    "rtl/smg_est_in.sv",
+-    "rtl/smg_est_buffer.sv",
+-    "rtl/smg_factor_bank.sv",
+-    "rtl/smg_code_bank.sv",
+-    "rtl/smg_seq.sv",
+-    "rtl/smg_convolver.sv",
+-    "rtl/smg_whitener.sv",
+-    "rtl/smg_front_end.sv",
+-    "rtl/smg_gram.sv",
+-    "rtl/smg_lane.sv",
+-    "rtl/smg_store.sv",
+-    "rtl/smg_resp_reader.sv",
+-    "rtl/smg_gram_out.sv",
+-    "rtl/smg_resp_out.sv",
+-    "rtl/smg_reg_port.sv",
+-    "rtl/smg_reg_file.sv",
+-    "rtl/smg_bist.sv",
+-    "rtl/sepik_smg.sv"
++    "build/eco1/src/rtl/smg_pkg.sv",
++    "build/eco1/src/rtl/smg_sync2.sv",
++    "build/eco1/src/rtl/smg_reset_sync.sv",
++    "build/eco1/src/rtl/smg_clock_gate.sv",
++    "build/eco1/src/rtl/smg_sram_1p.sv",
++    "build/eco1/src/rtl/smg_sram_2p.sv",
++    "build/eco1/src/rtl/smg_est_in.sv",
++    "build/eco1/src/rtl/smg_est_buffer.sv",
++    "build/eco1/src/rtl/smg_factor_bank.sv",
++    "build/eco1/src/rtl/smg_code_bank.sv",
++    "build/eco1/src/rtl/smg_seq.sv",
++    "build/eco1/src/rtl/smg_convolver.sv",
++    "build/eco1/src/rtl/smg_whitener.sv",
++    "build/eco1/src/rtl/smg_front_end.sv",
++    "build/eco1/src/rtl/smg_gram.sv",
++    "build/eco1/src/rtl/smg_lane.sv",
++    "build/eco1/src/rtl/smg_store.sv",
++    "build/eco1/src/rtl/smg_resp_reader.sv",
++    "build/eco1/src/rtl/smg_gram_out.sv",
++    "build/eco1/src/rtl/smg_resp_out.sv",
++    "build/eco1/src/rtl/smg_reg_port.sv",
++    "build/eco1/src/rtl/smg_reg_file.sv",
++    "build/eco1/src/rtl/smg_bist.sv",
++    "build/eco1/src/rtl/sepik_smg.sv"
+   ],
+   "inc": [],
+   "clocks": [
+@@ -35,7 +35,7 @@
+   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+   "bench": {
+     "top": "smg_tb",
+-    "files": ["tb/smg_tb.sv"],
++    "files": ["build/eco1/src/tb/smg_tb.sv"],
+     "inc": [],
+     "data": ["tests/cases"],
+     "seconds": 40,
+@@ -48,11 +48,12 @@
+       "+test=core_reset",
+       "+test=reg_reset",
+       "+test=regs",
+-      "+test=bist"
++      "+test=bist",
++      "+test=slots"
+     ]
+   },
+   "spec": "doc/plan.rst",
+-  "model": "model/smg_model.py",
++  "model": "build/eco1/src/model/smg_model.py",
+   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+   "platform": "ihp-sg13g2",
+   "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
