@@ -10,13 +10,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", default="", help="simulator command line for the testbench")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="the design's description, with the bench runs")
     args = parser.parse_args()
 
     if not args.sim.strip():
         print("check-assertions: FAIL, no simulator command given")
         return 1
-    runs = json.load(open("design.json"))["bench"]["plusargs"]
-    period = json.load(open("design.json"))["clocks"][0]["period_ns"]
+    design = json.load(open(args.design))
+    runs = design["bench"]["plusargs"]
+    period = design["clocks"][0]["period_ns"]
 
     # The simulator keeps the RTL's concurrent assertions live, which the
     # two-state sign-off bench build leaves out.

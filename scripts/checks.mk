@@ -11,6 +11,10 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_s
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# the top-level testbench and its runs; an ECO's checks take its patched copy
+BENCH_FILES ?= tb/smg_tb.sv
+DESIGN_JSON ?= design.json
+
 CHECKS = check-scan check-reset-x check-recurrence check-assertions check-mutant-tests check-skew check-ir-regions \
   check-ir-bist check-ir-shift
 
@@ -119,7 +123,7 @@ IR_BIST_MIN_VCD ?= 95
 
 check-ir-bist:
 	$(call write_netlist,check-ir-bist)
-	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) tb/smg_tb.sv tests/ir_bist/ir_bist_dump.sv > $(CHECK_DIR)/ir_bist.f
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) tests/ir_bist/ir_bist_dump.sv > $(CHECK_DIR)/ir_bist.f
 	@$(PYTHON) scripts/check_ir_bist.py --work $(CHECK_DIR) --db $(CHECK_DB) --netlist $(CHECK_NETLIST) \
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/ir_bist.f,smg_tb)' --pnr '$(PNR_RUN)' \
 	  --scope $(IR_BIST_SCOPE) --corners '$(IR_BIST_CORNERS)' $(foreach supply,$(IR_BIST_SUPPLIES),--supply $(supply)) \
@@ -150,8 +154,8 @@ check-ir-shift:
 # assertions (single macro requests, recurrence, quiet ports in reset) live.
 check-assertions:
 	@mkdir -p $(CHECK_DIR)
-	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) tb/smg_tb.sv > $(CHECK_DIR)/assertions.f
-	@$(PYTHON) scripts/check_assertions.py --work $(CHECK_DIR) \
+	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(CHECK_DIR)/assertions.f
+	@$(PYTHON) scripts/check_assertions.py --work $(CHECK_DIR) --design $(DESIGN_JSON) \
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/assertions.f,smg_tb)'
 
 # MUTANT TESTS
@@ -165,8 +169,8 @@ check-mutant-tests:
 	@mkdir -p $(CHECK_DIR)
 	@printf '%s\n' $(CELL_MODELS) $(MUTANT_TEST_FILES) tests/mutant_tests/idle_gates.sv tests/mutant_tests/macro_faults.sv \
 	  tests/mutant_tests/bist_fault_tb.sv > $(CHECK_DIR)/mutant_faults.f
-	@printf '%s\n' $(CELL_MODELS) $(MUTANT_TEST_FILES) tb/smg_tb.sv tests/mutant_tests/idle_gates.sv > $(CHECK_DIR)/mutant_gates.f
-	@$(PYTHON) tests/mutant_tests/run_mutant_tests.py --work $(CHECK_DIR) \
+	@printf '%s\n' $(CELL_MODELS) $(MUTANT_TEST_FILES) $(BENCH_FILES) tests/mutant_tests/idle_gates.sv > $(CHECK_DIR)/mutant_gates.f
+	@$(PYTHON) tests/mutant_tests/run_mutant_tests.py --work $(CHECK_DIR) --design $(DESIGN_JSON) \
 	  --fault-sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/mutant_faults.f,bist_fault_tb)' \
 	  --bench-sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/mutant_gates.f,smg_tb)'
 

@@ -61,12 +61,13 @@ def main():
     parser.add_argument("--fault-sim", default="", help="simulator command line of the BIST fault bench")
     parser.add_argument("--bench-sim", default="", help="simulator command line of the testbench")
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--design", default="design.json", help="the design's description, with the bench runs")
     args = parser.parse_args()
 
     if not args.fault_sim.strip() or not args.bench_sim.strip():
         print(f"{NAME}: FAIL, no simulator command given")
         return 1
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     runs = design["bench"]["plusargs"]
     period = design["clocks"][0]["period_ns"]
     start = time.time()
