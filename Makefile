@@ -136,3 +136,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include flow/views.mk
+-include eco/eco.mk
