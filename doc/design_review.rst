@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the plan
 added cases S1 to S6. Each row gives the failing case, its severity, the fix
-taken into the specification, and the test or run that covers it. "Not built
-yet" marks a cover that belongs to a later stage of the flow.
+taken into the specification, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +50,7 @@ yet" marks a cover that belongs to a later stage of the flow.
      - minor
      - The virus is the function's maximum; the IR report adds the drop under
        BIST activity, which accesses every macro each cycle.
-     - sign-off power and IR on the virus run; own IR figure under BIST (not
-       built yet)
+     - sign-off power and IR on the virus run; check-ir-bist
    * - R6
      - BIST started in mid-traffic rewrites all macros while three carrier-slots
        are in flight.
@@ -60,7 +58,7 @@ yet" marks a cover that belongs to a later stage of the flow.
      - BIST starts only with nothing in flight, else it is refused and
        flagged; functional enables low around BIST_EN changes; state cleared
        after the test.
-     - ``test=bist``; BIST on the final netlist (not built yet)
+     - ``test=bist``; BIST on the final netlist (sign-off gatesim, ``test=bist``)
    * - R7
      - A separate, later BIST clock misses the capture register by about
        0.05 ns while timing and simulation pass.
@@ -137,7 +135,7 @@ yet" marks a cover that belongs to a later stage of the flow.
      - serious
      - The 1.6% limit at 1.0 times is a pass limit under BIST activity too,
        and the grid is designed for it.
-     - own IR check under BIST activity (not built yet)
+     - check-ir-bist (VDD 1.040%, VSS 0.990% at slow on run 30)
    * - S5
      - The front ends finish in about half of the slot period, so activity
        averaged over the virus run understates the overlap.
@@ -192,7 +190,7 @@ same way; no separate review of them has been held yet.
      - serious
      - One synchronizer per region, and no reset on 1,875 data flops that do
        not need it.
-     - sign-off 01 record; recovery in later sign-off runs (still open)
+     - sign-off 01 record; recovery slack in sign-off 08 and 09
    * - C4
      - The read of a store macro (5.63 ns at slow with derate) has about
        0.5 ns left, but its clock pin and capture registers met only near
@@ -217,3 +215,60 @@ same way; no separate review of them has been held yet.
        clock tree (useful skew, never on an SRAM branch, under the fanout
        limit) and times with the Liberty that sign-off reads.
      - run record ``route-05``; sign-off slack; check-skew
+
+Release 1.1: the SLOTS register
+-------------------------------
+
+The SLOTS register was added to release 1.0's routed database as an ECO
+(``eco/``). Its cases were worked through the patched RTL and the ECO
+layout as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read that acts in the cycle in which a carrier-slot finishes could
+       return either count, and the host could not tell a lost finish from
+       a late one.
+     - minor
+     - The count rises on the edge on which the carrier-slot leaves the
+       flight, with STATUS.IN_FLIGHT; the interface gives both outcomes, and
+       the meeting rules count pin events in the core's cycles.
+     - ``test=slots`` (a read swept over a finish, anchored on a write
+       meeting a first beat and a commit meeting a strobe)
+   * - E2
+     - ``reg_rst_n`` alone, or the clear of carrier-slot state after BIST,
+       would clear the count, and a check of every carrier-slot of a timeslot
+       would then fail.
+     - serious
+     - Only ``rst_n`` clears SLOTS.
+     - ``test=slots`` (each reset alone in mid-traffic, a read in the first
+       cycle after each reset ends, a read before and after BIST)
+   * - E3
+     - The added registers outside the scan chains, or a chain broken where
+       they go in, leave faults untested or stop the shift.
+     - serious
+     - The 16 added registers are scan flops, stitched as one stretch in front
+       of the nearest register of the same reset in a clk chain.
+     - check-scan on the ECO layout (the new chain length)
+   * - E4
+     - The new logic placed by its connections alone landed up to 1 mm from
+       the register file, and the reset and read paths to it missed by up to
+       1.8 ns.
+     - serious
+     - The patch is placed around the changed registers, and its clock, reset
+       and scan enable come from the nearest nets with room for a load.
+     - ECO run record; sign-off slack, check-skew and check-reset-x on the
+       ECO layout
+   * - E5
+     - The count passing 65,535 cannot be reached in a short run, so a wrong
+       wrap would go unseen.
+     - minor
+     - A bench preloads the count and reads it across the wrap.
+     - check-eco1-wrap on the patched RTL and the ECO netlist
