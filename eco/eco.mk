@@ -38,6 +38,9 @@ eco1-synth: eco1-src
 # of its database. The stage ends by simulating the patched layout's netlist
 # against the synthesis, register by register.
 ECO1_LIBERTY = $(SIGNOFF_SLOW_LIB_FILES)
+# The new paths are repaired to 0.05 ns of setup slack, since the flow's
+# timing of the patch's first rounds ended 0.02 to 0.05 ns short on the
+# long wires from the output units and the register port (runs 36 to 40).
 # Release 1.0's worst slew (2.436 ns against 2.507 at _159185_/A1) and worst
 # load (290 fF against 300 at rebuffer28632/Y) at sign-off lie on these data
 # nets, which the ECO's repair holds 10% inside the limits as well.
@@ -52,7 +55,7 @@ eco1:
 	$(call stage,eco1,$(ECO1_INPUTS),$(PYTHON) eco/eco_cones.py --old $(RELEASE_FLOW)/final.v --new $(FLOW_DIR)/synth.v \
 	    --liberty $(ECO1_LIBERTY) --out $(FLOW_DIR)/eco1_patch.tcl \
 	  && ECO_START=$(RELEASE_FLOW)/final.odb ECO_PATCH=$(FLOW_DIR)/eco1_patch.tcl ECO_PREFIX=eco1 ECO_FANOUT_LIMIT=8 \
-	    ECO_HOME_WEIGHT=10 ECO_ROUNDS=3 ECO_MARGIN_NETS="$(ECO1_MARGIN_NETS)" ECO_MARGIN_PERCENT=10 \
+	    ECO_HOME_WEIGHT=10 ECO_ROUNDS=4 ECO_SETUP_MARGIN=0.05 ECO_MARGIN_NETS="$(ECO1_MARGIN_NETS)" ECO_MARGIN_PERCENT=10 \
 	    $(SIGNOFF_LIBS) $(PNR_RUN) eco/eco_layout.tcl \
 	  && $(PYTHON) eco/eco_cones.py --check --old $(FLOW_DIR)/eco1.v --new $(FLOW_DIR)/synth.v --liberty $(ECO1_LIBERTY))
 
@@ -67,9 +70,10 @@ ECO1_DESIGN = $(ECO1_SRC)/design.json
 ECO1_VARS = FLOW_DIR=$(ECO1_FLOW) CHECK_DIR=$(ECO1_DIR)/checks EQUIV_DIR=$(ECO1_DIR)/equiv \
   RTL_FILES="$(ECO1_RTL_FILES)" BENCH_FILES=$(ECO1_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO1_DESIGN) \
   IR_DIR=build/signoff/$(TOP)_eco1/ir
-ECO1_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap
+ECO1_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-eco1-floorplan
 
-.PHONY: eco1-views eco1-signoff-run eco1-checks eco1-model-test eco1-function check-eco1-wrap check-eco1-wrap-rtl
+.PHONY: eco1-views eco1-signoff-run eco1-checks eco1-model-test eco1-function check-eco1-wrap check-eco1-wrap-rtl \
+  check-eco1-floorplan eco1-frozen-list
 
 eco1-views: eco1-src
 	@$(MAKE) --no-print-directory views $(ECO1_VARS)
@@ -93,6 +97,11 @@ eco1-model-test: eco1-src
 eco1-function: eco1-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_eco1_function
 
+# The floorplan and scan rules on the ECO layout, whose floorplan is the
+# release's
+check-eco1-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(ECO1_FLOW)/final.def
+
 # SLOTS WRAP
 # The wrap from 65,535 to 0 needs a preloaded count, which the sign-off
 # bench may not reach inside the design to set, so it runs here on the
@@ -111,3 +120,11 @@ check-eco1-wrap: check-eco1-wrap-rtl
 	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) $(CHECK_DIR)/wrap_netlist_define.sv $(ECO1_WRAP_BENCH) > $(CHECK_DIR)/wrap_netlist.f
 	@$(PYTHON) scripts/run_bench.py "check-eco1-wrap $(notdir $(CHECK_NETLIST))" $(CHECK_DIR)/wrap_netlist.log \
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/wrap_netlist.f,slots_wrap_tb)'
+
+# FROZEN EXCEPTIONS
+# The gates that the ECO removes are listed by name in the ECO configuration's
+# [frozen] table; after an ECO that changes them, this target writes the list
+# again for commit.
+eco1-frozen-list:
+	$(PYTHON) eco/frozen_list.py $(ECO1_FLOW)/reports/eco1_removed.txt --added 'u_reg_file.slot_count*' \
+	  > signoff/$(TOP)_eco1.frozen.toml

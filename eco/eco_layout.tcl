@@ -52,9 +52,15 @@ global_route -start_incremental
 
 # NEW NETS
 # Register outputs keep the RTL's names; the gates' nets take the prefix.
+# Brackets inside a name are escaped, as the database holds the release's
+# names, or the extraction's net and pin names would not match the netlist.
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 array set patch_net {}
 foreach name $eco_nets {
-    set net_name [expr {[string match {_*} $name] ? "$prefix$name" : $name}]
+    set net_name [database_name [expr {[string match {_*} $name] ? "$prefix$name" : $name}]]
     if {[$block findNet $net_name] ne "NULL"} { error "eco: net $net_name is in the database already" }
     set patch_net($name) [odb::dbNet_create $block $net_name]
 }
@@ -119,7 +125,7 @@ set added_flops {}
 foreach register $eco_registers {
     lassign $register name master pins
     if {$name in $eco_added} {
-        set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] [database_name $name]]
         lappend new_insts $inst
         lappend added_flops [list $inst $pins]
     } else {
@@ -296,56 +302,115 @@ foreach entry $added_flops {
 }
 set scan_peers [lsort -unique $scan_peers]
 
-if {[llength $added_flops] > 0} {
-    set flops [lmap entry $added_flops { lindex $entry 0 }]
-    lassign [centre [lindex $flops 0]] x y
+# The chains as the release stitched them, traced back from each scan
+# flop's SCD through buffers, inverters and delay cells to the flop or
+# port before it.
+proc scan_source {inst} {
+    set net [[$inst findITerm SCD] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            set ports [$net getBTerms]
+            return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_sdfrbp} $master]} { return [$driver getName] }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+array set chain_of {}
+array set chain_length {}
+array set next_of {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]] || [lsearch -exact $new_insts $inst] >= 0} continue
+    set next_of([scan_source $inst]) [$inst getName]
+}
+foreach source [array names next_of] {
+    if {![regexp {^scan_in\[(\d+)\]$} $source -> chain]} continue
+    set length 0
+    set name $next_of($source)
+    while {$name ne ""} {
+        set chain_of($name) $chain
+        incr length
+        set name [expr {[info exists next_of($name)] ? $next_of($name) : ""}]
+    }
+    set chain_length($chain) $length
+}
+puts "eco: chains before, [lmap chain [lsort -integer [array names chain_length]] { set chain_length($chain) }]"
+
+# Each added register goes in front of the nearest flop of the nearest
+# chain that is still among the shortest clk chains, so that the chains stay
+# balanced. A chain is a clk chain when its first flop's clock comes from
+# the port that clocks the added registers.
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            set ports [$net getBTerms]
+            return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[regexp {lgcp} $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set added_root [clock_root [lindex $added_flops 0 0]]
+set clock_chains {}
+foreach source [array names next_of] {
+    if {[regexp {^scan_in\[(\d+)\]$} $source -> chain] && [clock_root [$block findInst $next_of($source)]] eq $added_root} {
+        lappend clock_chains $chain
+    }
+}
+puts "eco: chains clocked from $added_root: [lsort -integer $clock_chains]"
+set chain_flops [dict create]
+foreach name [array names chain_of] {
+    if {$chain_of($name) in $clock_chains} { dict lappend chain_flops $chain_of($name) $name }
+}
+foreach entry $added_flops {
+    set flop [lindex $entry 0]
+    lassign [centre $flop] x y
+    set shortest [tcl::mathfunc::min {*}[lmap chain $clock_chains { set chain_length($chain) }]]
     set next ""
     set best_distance 1e30
-    foreach name $scan_peers {
-        set peer [$block findInst $name]
-        if {[[$peer findITerm SCD] getNet] eq "NULL"} continue
-        lassign [centre $peer] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $best_distance} { set next $peer; set best_distance $distance }
+    foreach chain $clock_chains {
+        if {$chain_length($chain) != $shortest} continue
+        foreach name [dict get $chain_flops $chain] {
+            lassign [centre [$block findInst $name]] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} { set next [$block findInst $name]; set best_distance $distance; set target $chain }
+        }
     }
     set before [[$next findITerm SCD] getNet]
-    set enable [[$next findITerm SCE] getNet]
-
-    # nearest-neighbour order, from the flop farthest from the peer
-    set order {}
-    set left $flops
-    lassign [centre $next] px py
-    set start [lindex [lsort -real -decreasing -index 1 [lmap flop $left {
-        lassign [centre $flop] fx fy
-        list $flop [expr {abs($fx - $px) + abs($fy - $py)}]
-    }]] 0 0]
-    while {[llength $left] > 0} {
-        lappend order $start
-        set left [lsearch -all -inline -not -exact $left $start]
-        if {[llength $left] == 0} break
-        lassign [centre $start] sx sy
-        set start [lindex [lsort -real -index 1 [lmap flop $left {
-            lassign [centre $flop] fx fy
-            list $flop [expr {abs($fx - $sx) + abs($fy - $sy)}]
-        }]] 0 0]
-    }
-
     [$next findITerm SCD] disconnect
-    set previous $before
-    foreach flop $order {
-        [$flop findITerm SCD] connect $previous
-        touch $previous
-        lassign [centre $flop] fx fy
-        set sce [nearest_net $fx $fy [peer_nets $scan_peers SCE 0]]
-        [$flop findITerm SCE] connect $sce
-        touch $sce
-        set previous [[$flop findITerm Q] getNet]
-    }
-    [$next findITerm SCD] connect $previous
-    touch $previous
-    puts "eco: [llength $order] added registers stitched in front of [$next getName]"
-    puts "eco: scan order [lmap flop $order { $flop getName }]"
+    [$flop findITerm SCD] connect $before
+    [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
+    touch $before
+    touch [[$flop findITerm Q] getNet]
+    set sce [nearest_net $x $y [peer_nets $scan_peers SCE 0]]
+    [$flop findITerm SCE] connect $sce
+    touch $sce
+    incr chain_length($target)
+    set chain_of([$flop getName]) $target
+    puts "eco: [$flop getName] in chain $target, in front of [$next getName], [format %.0f [expr {$best_distance / $dbu}]] um away"
 }
+puts "eco: chains after, [lmap chain [lsort -integer [array names chain_length]] { set chain_length($chain) }]"
 
 global_connect
 
@@ -423,7 +488,7 @@ proc repair_patch {} {
     hold_all_but_patch 1
     lock_start_cells 1
     repair_design -slew_margin $::env(ECO_MARGIN_PERCENT) -cap_margin $::env(ECO_MARGIN_PERCENT)
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     lock_start_cells 0
     hold_all_but_patch 0
