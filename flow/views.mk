@@ -63,8 +63,10 @@ views-sdc: views-inputs
 
 # SIGN-OFF
 # Every step runs even when an earlier one failed, and the last line counts
-# them. Not a landing step: the flow alone takes over an hour.
-SIGNOFF_STEPS = flow views signoff-run checks
+# them. Not a landing step: the flow alone takes over an hour. Release 1.0's
+# layout is built and judged first, then the ECO on it (eco/eco.mk).
+SIGNOFF_STEPS = flow views signoff-run checks check-floorplan check-flow-results check-equiv \
+  eco1-layout eco1-views eco1-signoff-run eco1-checks
 
 .PHONY: signoff signoff-run
 

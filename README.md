@@ -118,7 +118,10 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make cases` | rebuilds `tests/cases` from the reference model |
 | `signoff run signoff/sepik_smg.toml` | the whole sign-off, about 80 minutes on 8 cores |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) from `build/flow` |
-| `make signoff` | the flow, the views, the whole sign-off and the own checks from a clean checkout |
+| `make eco1-layout` | release 1.1: the SLOTS ECO on release 1.0's database, into `build/eco1/flow` (`eco/README.rst`) |
+| `make eco1-views`, `make eco1-checks` | the hand-off views and the own checks of the ECO layout |
+| `signoff run signoff/sepik_smg_eco1.toml` | the whole sign-off of the ECO layout, against the patched RTL |
+| `make signoff` | from a clean checkout: release 1.0's flow, views, sign-off and own checks, then the ECO's |
 
 The own checks stand in for what the sign-off command does not measure: scan
 shift, reset to known outputs, the recurrence bound, the testbench with the
@@ -135,6 +138,7 @@ the floorplan rules, and the routed layout's misses against the pending list.
 | `tests/` | vectors written by the model, and the benches of the own checks |
 | `constraints/` | one SDC per mode: func, shift, bist |
 | `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and GDS stages |
+| `eco/` | functional ECOs on the frozen release: patches, patch finder and layout script |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, review table, integration notes, checks |
