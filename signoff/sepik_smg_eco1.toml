@@ -90,16 +90,18 @@ keep = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on release 1.0's routed database"
 
 # The ECO's own targets, from what the change needs. The patch is 16
-# registers and 237 gates of the patched synthesis. Its read multiplexer
-# gathers status from registers across the die, as the release's did with
-# the 255 gates that the patch leaves dead, so its repair may add up to 1.75
-# times the patch again in buffers. Only those dead gates go, no release cell
-# changes size or place (the repair may resize only the drivers of the two
-# margin nets), and the nets routed again are the patch's, the release nets
-# it joins, and their neighbours in the register file's region.
+# registers and 237 gates of the patched synthesis (253 cells). Its read
+# multiplexer gathers status from registers across the die, as the release's
+# did with the 255 gates that the patch leaves dead, and its counter input
+# comes from the output units at the south edge, so the repair may add up to
+# twice the patch again in buffers: 759 cells in all. Only those dead gates
+# go, and no release cell changes size or place (the repair may resize only
+# the drivers of the two margin nets). The patch touches about 1,200 nets,
+# its own and the release nets it joins, and detailed routing may move up to
+# four times as many neighbours in the register file's region to make room.
 [[goal]]
 figure = "cells_added"
-max = 700
+max = 759
 
 [[goal]]
 figure = "cells_removed"
@@ -115,4 +117,4 @@ max = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 6000
