@@ -8,7 +8,11 @@ edge. Ports and registers are described in :doc:`interface`.
 
 Figures in these notes come from layout run 30 and its views, built and
 checked with ``make views`` at commit 872baa3, unless a line names another
-run.
+run. Release 1.1 is release 1.0 with the SLOTS register added by an ECO on
+the same layout (``eco/README.rst``). Its pins, pin order, outline and every
+placed cell of release 1.0 are kept, so the placement and pin figures below
+hold for both; ``make eco1-views`` writes its views into
+``build/eco1/flow/views``.
 
 Placement and pins
 ------------------
@@ -212,13 +216,17 @@ Every flop is on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 The shift mode needs ``test_mode`` and ``scan_en`` high and both clocks at
 40 ns.
 
-============ =========== ======================
-chains       clock       flops (run 21)
-============ =========== ======================
-0 to 14      ``clk``     1,253 or 1,254 each
-15           ``reg_clk`` 123
-all                      18,921
-============ =========== ======================
+============ =========== ====================== =========================
+chains       clock       flops, release 1.0     flops, release 1.1 (ECO 1)
+============ =========== ====================== =========================
+0 to 14      ``clk``     1,253 or 1,254 each    1,254 or 1,255 each
+15           ``reg_clk`` 123                    123
+all                      18,921                 18,937
+============ =========== ====================== =========================
+
+The release 1.0 figures come from run 21 and the release 1.1 figures from
+the ECO's layout (run 41), where the 16 added SLOTS registers went into the
+shortest clk chains, one or two a chain.
 
 ``check-scan`` on run 21 shifted a pattern through every chain and got
 every bit back after exactly the chain's length (1,317 shift cycles).

@@ -69,6 +69,13 @@ run 33 2 lanes  route      -1.000    -52.557  0.100    1,475 gcells     n/a   4.
 run 34 2 lanes  route      -0.860    -7.590   0.100    1,836 gcells     n/a   4.25 mm2, 72%
 run 34 2 lanes  ECO        -0.312    -2.036   0.129    n/a              0     n/a
 run 35 2 lanes  route      -0.740    -20.993  -0.325   2,207 gcells     n/a   4.23 mm2, 71%
+run 36 ECO 1    ECO        -1.794    n/a      0.125    n/a              n/a   n/a
+run 37 ECO 1    ECO        -0.013    -0.014   0.131    n/a              0     n/a
+run 38 ECO 1    ECO        -0.013    -0.015   0.131    n/a              0     n/a
+run 39 ECO 1    ECO        -0.038    -0.052   0.131    n/a              0     4.27 mm2, 72%
+run 40 ECO 1    ECO        -0.049    n/a      0.131    n/a              0     n/a
+run 41 ECO 1    ECO        -0.005    -0.008   0.130    n/a              0     4.27 mm2, 72%
+run 42 ECO 1    ECO        -0.005    -0.008   0.130    n/a              0     4.27 mm2, 72%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -177,6 +184,11 @@ Whole sign-off runs
 - ``signoff-10-release-bars.rst``: ``signoff run --release`` on run 30
   after sign-off 09; SIGNOFF PASS, with ``record`` passing against sign-off
   09's figures.
+- ``eco-01-slots-register.rst``: ECO 1, the SLOTS register, on run 30's
+  database (runs 36 to 42), and what each trial showed.
+- ``signoff-11-release-1-1.rst``: ``make signoff`` from a clean checkout of
+  8307c06; run 30 again and run 42 (ECO 1), both SIGNOFF PASS, every own
+  check passing. Release 1.1.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
@@ -198,6 +210,11 @@ Runs 31 to 35 are trials on the frozen netlist in a separate worktree at
 5b70f56, with the changes that ``route-06-channel-overflow.rst`` describes.
 Runs 33 and 35 went to global route only, on 4 threads. Runs 31 and 34
 stopped in the IR repair stage, so their last rows are the ECO's.
+
+Runs 36 to 41 are ECO 1 (the SLOTS register) on run 30's database, made
+in the working tree; their rows are the flow's timing after the ECO's finish
+stage (``eco-01-slots-register.rst``). Run 42 is the ECO of the release
+run (sign-off 11), equal to run 41; it is release 1.1.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 09.

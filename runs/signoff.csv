@@ -17,3 +17,21 @@ sepik_smg,slot_lane_cycles,33574
 sepik_smg,synth_cells,111560
 sepik_smg,timed_endpoints,127934
 sepik_smg,wire_length_um,1.05883e+07
+sepik_smg_eco1,bench_lanes,2
+sepik_smg_eco1,bench_overlap_end_ns,232147
+sepik_smg_eco1,bench_overlap_start_ns,176786
+sepik_smg_eco1,bench_slot_cycles,16787
+sepik_smg_eco1,cell_area_um2,2.3693e+06
+sepik_smg_eco1,core_area_um2,5.92571e+06
+sepik_smg_eco1,die_area_um2,6.04157e+06
+sepik_smg_eco1,excepted_endpoints,468
+sepik_smg_eco1,exceptions,11
+sepik_smg_eco1,hold_slack_ns,0.127999
+sepik_smg_eco1,max_delays_ns,71.51
+sepik_smg_eco1,period_ns,6.51
+sepik_smg_eco1,power_mw,243.743
+sepik_smg_eco1,setup_slack_ns,0.031654
+sepik_smg_eco1,slot_lane_cycles,33574
+sepik_smg_eco1,synth_cells,111758
+sepik_smg_eco1,timed_endpoints,128078
+sepik_smg_eco1,wire_length_um,1.07184e+07

@@ -9,15 +9,23 @@ at 153.6 MHz, with two lanes and 24 SRAM macros.
 
 ![routed layout, run 30](runs/images/route-30-layout.png)
 
-**Status: signed off, release 1.0 (tag `v1.0`).** `make signoff` from a
-clean checkout of commit b1fda51 rebuilt layout run 30 and ended SIGNOFF
-PASS (sign-off 09, `runs/signoff-09-release.rst`), with every own check
-passing. Setup at slow is +0.058 ns and hold at fast +0.130 ns in every
-mode, and DRC, LVS, IR and the electrical limits are clean. The commits
-after b1fda51 up to `v1.0` add only records, notes and the figures that run
-wrote. `signoff run --release` on the same layout then ended SIGNOFF PASS
-as well, with `record` passing against sign-off 09's figures (sign-off 10,
-`runs/signoff-10-release-bars.rst`).
+**Status.** Two releases stand on the same layout. Tags are not carried
+by the landed repository, so each release names its commit.
+
+- **Release 1.0** (tag `v1.0`, commit 833b048) is signed off. `make signoff`
+  from a clean checkout of commit b1fda51 rebuilt layout run 30 and ended
+  SIGNOFF PASS with every own check passing (sign-off 09), and `signoff run
+  --release` on the same layout passed too (sign-off 10). The commits after
+  b1fda51 up to 833b048 add only records.
+- **Release 1.1** (commit 8307c06) adds the SLOTS register as an ECO on
+  release 1.0's routed database (`eco/README.rst`). `make signoff` from a
+  clean checkout of 8307c06 (sign-off 11, `runs/signoff-11-release-1-1.rst`)
+  rebuilt run 30 bit for bit and signed it off again (SIGNOFF PASS), then
+  built the ECO layout (run 42, equal to run 41) and ended SIGNOFF PASS on
+  `signoff/sepik_smg_eco1.toml` (29 checks pass), with all 13 own checks of
+  the ECO layout and every step passing (11 of 11, 188 minutes). The ECO
+  configuration has not yet been run with `--release`; its figures for the
+  record check were written by sign-off 11 and are committed with it.
 
 **RTL freeze.** The RTL is frozen at commit 51c2862 with `LANES` = 2. The
 outline is a 3:2 die of 3004.32 x 2010.96 um (6.04 mm2, the locked die area
@@ -75,6 +83,29 @@ Every region improved. The stage's map reads higher than sign-off's (0.778%
 and 0.690% on the same layout), since it times its own extraction and power.
 On run 28, with the stage's first version, sign-off read 0.812% and 0.690%
 against 0.837% and 0.735% without the stage (sign-offs 07 and 06).
+
+Release 1.1 (ECO 1) on the same outline, from sign-off 11 and the own
+checks of `make signoff` on run 42. The flow's own timing of run 42 reads
+-0.005 ns setup on a lane path that the ECO's routing passes near, which
+sign-off reads at +0.032 ns; it stands under `flow-slack` in
+`signoff/pending`. Targets not listed here are release
+1.0's, and its figures hold.
+
+| target | specification | release 1.0 (sign-off 09) | release 1.1 (sign-off 11, run 42) |
+|---|---|---|---|
+| setup, slow, every mode | slack >= 0 | +0.058 ns | +0.032 ns (lane 0 `st_rd_addr[7]` to a store address register; the worst new path, `taken_addr[2]` to `core_rdata[6]`, +0.038 ns) |
+| setup, typical and fast | slack >= 0 | +1.438, +1.915 ns | +1.437, +1.914 ns |
+| hold, slow, typical and fast | >= 0 | +0.312, +0.221, +0.130 ns | +0.313, +0.221, +0.128 ns |
+| shift mode | slack >= 0 | +16.42 ns | +16.40 ns |
+| static IR drop, virus | 1.6% | VDD 0.778%, VSS 0.690% | VDD 0.78%, VSS 0.69% |
+| IR under BIST and under shift | 1.6% (2% at 1.25 x) | BIST 1.040%, shift 0.476% (0.595% at 1.25 x) | BIST 1.043%, shift 0.477% (0.596% at 1.25 x) |
+| skew, clk, with macro pins | 0.6 ns | 0.587 ns slow | 0.590 ns slow, 0.428 typical, 0.326 fast |
+| power, virus | | 243.5 mW | 243.7 mW |
+| scan | 15 balanced clk chains | 1,253 to 1,254 flops | 1,254 to 1,255 flops, 18,937 in all |
+| equivalence | proved | passes | sign-off equiv and rtl pass against the patched RTL; eqcheck passes |
+| frozen release | ports, pins, pin order, outline, placement, clock tree kept | n/a | kept; 255 dead gates removed and 16 registers added, as the ECO configuration lists |
+| ECO goals | derived in `signoff/sepik_smg_eco1.toml` | n/a | 727 cells added (at most 759), 255 removed (255), 0 resized (2), 0 moved (2), 5,300 nets routed again (6,000) |
+| DRC, LVS, electrical | clean | clean | clean (sign-off 11) |
 
 What is open:
 
