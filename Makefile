@@ -137,3 +137,4 @@ clean-flow:
 
 include flow/views.mk
 -include eco/eco.mk
+-include spares/spares.mk
