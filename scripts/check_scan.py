@@ -46,7 +46,7 @@ def trace(chain, drivers, aliases):
     """Flops from scan_out back to scan_in, and whether the chain inverts."""
     port = f"scan_in[{chain}]"
     net = aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
-    length, inverted, seen = 0, False, set()
+    names, inverted, seen = [], False, set()
     while net != port:
         if net in seen or net not in drivers:
             return None, f"scan_out[{chain}] does not lead back to {port} (stops at {net})"
@@ -55,11 +55,21 @@ def trace(chain, drivers, aliases):
         if source is None:
             return None, f"scan_out[{chain}] passes {name} ({master}), which is no flop or buffer"
         if master.startswith("sg13g2_sdf"):
-            length += 1
+            names.append(name)
         elif master.startswith("sg13g2_inv"):
             inverted = not inverted
         net = aliases.get(source, source)
-    return (length, inverted), None
+    return (names, inverted), None
+
+
+def trace_all(drivers, aliases):
+    chains = {}
+    for chain in range(CHAINS):
+        found, problem = trace(chain, drivers, aliases)
+        if problem:
+            fail(problem)
+        chains[chain] = found
+    return chains
 
 
 def pattern_bits(chain, cycles):
@@ -75,6 +85,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--sim", default="", help="simulator command line up to the plusargs")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--same-as", help="netlist whose chains must be these, flop for flop")
     args = parser.parse_args()
 
     try:
@@ -85,15 +96,26 @@ def main():
         fail(f"no scan flops in {args.netlist}")
 
     # CHAINS FROM THE NETLIST
-    chains = {}
-    for chain in range(CHAINS):
-        found, problem = trace(chain, drivers, aliases)
-        if problem:
-            fail(problem)
-        chains[chain] = found
-    stitched = sum(length for length, _ in chains.values())
-    if stitched != len(flops):
-        fail(f"{len(flops) - stitched} of {len(flops)} scan flops are on no chain")
+    # Spare flops (spare_*) stay off every chain until a fix uses them.
+    chains = trace_all(drivers, aliases)
+    on_chains = {name for names, _ in chains.values() for name in names}
+    spares = {name for name in flops if name.lstrip("\\").startswith("spare_")}
+    if on_chains & spares:
+        fail(f"spare flops on a chain: {', '.join(sorted(on_chains & spares)[:5])}")
+    stitched = len(on_chains)
+    if stitched != len(flops - spares):
+        fail(f"{len(flops - spares) - stitched} of {len(flops - spares)} scan flops are on no chain")
+    if args.same_as:
+        try:
+            other_drivers, other_aliases, _ = read_netlist(args.same_as)
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the netlist {args.same_as}: {error}")
+        before = trace_all(other_drivers, other_aliases)
+        changed = [chain for chain in range(CHAINS) if before[chain][0] != chains[chain][0]]
+        if changed:
+            fail(f"chains {changed} differ from those of {args.same_as}")
+        print(f"chains equal to those of {args.same_as}, flop for flop")
+    chains = {chain: (len(names), inverted) for chain, (names, inverted) in chains.items()}
 
     # SHIFT
     if not args.sim.strip():
@@ -129,7 +151,8 @@ def main():
         failures += bool(wrong)
         print(f"chain {chain:2d}: {length:5d} flops{' inverting' if inverted else ''}, {result}")
     lengths = [length for length, _ in chains.values()]
-    figure = (f"{CHAINS} chains, {stitched} flops, lengths {min(lengths)} to {max(lengths)}, "
+    spare_text = f", {len(spares)} spare flops off the chains" if spares else ""
+    figure = (f"{CHAINS} chains, {stitched} flops{spare_text}, lengths {min(lengths)} to {max(lengths)}, "
               f"{cycles - 1} shift cycles in {time.time() - start:.0f} s")
     if failures:
         fail(f"{failures} of {CHAINS} chains wrong; {figure}")
