@@ -79,7 +79,7 @@ eco1-views: eco1-src
 	@$(MAKE) --no-print-directory views $(ECO1_VARS)
 
 eco1-signoff-run: eco1-src
-	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco1-checks: eco1-src
 	@passed=0; failed=0; \

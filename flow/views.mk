@@ -63,28 +63,42 @@ views-sdc: views-inputs
 
 # SIGN-OFF
 # Every step runs even when an earlier one failed, and the last line counts
-# them. Not a landing step: the flow alone takes over an hour. Release 1.0's
-# layout is built and judged first, then the ECO on it (eco/eco.mk).
-SIGNOFF_STEPS = flow views signoff-run checks check-floorplan check-flow-results check-equiv \
-  eco1-layout eco1-views eco1-signoff-run eco1-checks
+# them. Not a landing step: the flow alone takes half an hour. Each release's
+# database is built in turn, since each starts from the one before it
+# (release 1.0 from the RTL, 1.1 by the ECO in eco/eco.mk, 1.2 with the spares
+# in spares/spares.mk). Only the releases named in RELEASES are then judged:
+# the newest by default, "1.0 1.1 1.2" for all of them.
+RELEASES ?= 1.2
+RELEASE_BUILD_STEPS = flow eco1-layout spares-layout
+RELEASE_STEPS_1.0 = views signoff-run checks check-floorplan check-flow-results check-equiv
+RELEASE_STEPS_1.1 = eco1-views eco1-signoff-run eco1-checks
+RELEASE_STEPS_1.2 = spares-views spares-signoff-run spares-checks
+SIGNOFF_STEPS = $(RELEASE_BUILD_STEPS) $(foreach release,$(RELEASES),$(RELEASE_STEPS_$(release)))
 
 .PHONY: signoff signoff-run
 
 # cores of the sign-off run, pinned so that runs repeat
 SIGNOFF_JOBS ?= 8
 
-# The run writes its figures to runs/signoff.csv, which the record check of
-# later runs compares with; the release run's figures are the ones to keep.
+# A run on its own writes its figures to runs/signoff.csv, which the record
+# check of later runs compares with. make signoff applies the release bars
+# instead, against the figures committed there.
+SIGNOFF_FLAGS ?= --record
+
 signoff-run:
-	signoff run signoff/$(TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
+	@for release in $(RELEASES); do \
+	  case " 1.0 1.1 1.2 " in *" $$release "*) ;; *) echo "signoff: FAIL, no release $$release"; exit 1;; esac; \
+	done
 	@passed=0; failed=0; missed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--release; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
+	echo "releases judged: $(RELEASES)"; \
 	if [ $$failed -ne 0 ]; then echo "failed:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
