@@ -58,6 +58,11 @@ bits to unrelated logic, which the wrap bench found.
 
 For ECO 1 this finds 16 changed registers (``core_rdata[15:0]``, whose read
 multiplexer gains SLOTS) and 16 added ones (the count), with 237 gates.
+The finder copies cones and does not restructure them, so it rebuilt the
+whole read multiplexer (237 gates in, 255 out), and the repair then added 474
+buffers on its inputs across the die. One select stage in front of
+``core_rdata`` with the counter would have been about 70 cells
+(``runs/eco-01-slots-register.rst``, section "Size of the patch").
 
 How the layout is changed
 -------------------------

@@ -29,7 +29,7 @@ What went wrong on the way
   random patterns leave at 0, to an unrelated release net that is also
   always 0 under them. Nets with fewer than 64 ones or zeros in 65,536
   patterns are no longer matched.
-- In run 38, equivalence (eqcheck, and the finder's own register check)
+- In run 38, equivalence (the equivalence checker, and the finder's own register check)
   failed on ``core_rdata[9]``, ``[10]`` and ``[14]``. The finder had taken
   release nets by their synthesis names, but the release's repairs had
   rebuilt some logic under the same names. From run 39 on, the finder
@@ -76,6 +76,29 @@ whose wires the ECO's routing moved (+0.058 ns release-wide before). The new
 paths read +0.038 ns (read multiplexer) and +0.057 ns (counter). Hold stays
 at +0.128 ns, skew at 0.590 ns with the macro clock pins, and IR at 0.778%.
 
+Size of the patch
+-----------------
+
+ECO 1 added 727 cells for a 16-bit counter. The patch finder works register
+by register: ``core_rdata[15:0]`` changed, so it copied their whole new data
+cones from the patched synthesis, 237 gates that rebuild the read
+multiplexer over every register address, and swept the 255 gates of the old
+multiplexer. The rebuilt multiplexer gathers status from registers across
+the die, as the old one did, and the repair then added 474 buffers on those
+inputs, most of them far from the register file.
+
+A smaller patch would have left the old multiplexer in place and put one
+select stage in front of ``core_rdata``: 16 MUX2 (or AO22) gates choosing
+``slot_count`` when the taken address is 0x05, an address compare of about
+four gates, and the counter itself (16 registers, about 31 gates of
+incrementer and a few of enable). That is about 70 cells, all within the
+register file, with few or no buffers. The patch finder cannot find it,
+because synthesis of the patched RTL merges the new address into the old
+multiplexer, and the finder copies cones, it does not restructure them. A
+metal-only fix cannot work this way at all, since it has only the spares
+that are already placed, so the next fix on release 1.2 is written by hand
+at the gates (``runs/trial-01-metal-only.rst`` shows the method).
+
 Electrical margins
 ------------------
 
@@ -92,7 +115,8 @@ no release cell resized.
 What was not checked
 --------------------
 
-- The ECO configuration under ``--release``.
+- The ECO configuration under ``--release`` (it has since passed, on run 42;
+  see ``signoff-12-release-1-2.rst``).
 - A probe of the ECO configuration's mutants with ``--seed 2`` caught 22 of
   30 drawn over all modules (85% needed) and 19 of 20 in control logic; its
   survivors lie in release 1.0's logic (the register file's request capture,
