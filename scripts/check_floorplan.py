@@ -234,7 +234,9 @@ def main():
     def reaches(net, port):
         return ("PIN", port_net.get(port)) in fanout(net)
 
-    flops = {name for name, place in components.items() if place[0].startswith("sg13g2_sdf")}
+    # spare flops stay off the chains until a fix uses one
+    flops = {name for name, place in components.items()
+             if place[0].startswith("sg13g2_sdf") and not name.startswith("spare_")}
     seen = set()
     lengths = []
     for index in range(CHAINS):

@@ -130,7 +130,7 @@ def main():
         found, problem = trace(chain, drivers, aliases)
         if problem:
             fail(problem)
-        chains[chain] = found
+        chains[chain] = (len(found[0]), found[1])
     longest = max(length for length, _ in chains.values())
 
     # PATTERN

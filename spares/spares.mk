@@ -64,7 +64,7 @@ spares-checks: eco1-src
 	echo "spares-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 check-spares-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(SPARES_FLOW)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(SPARES_FLOW)/final.def --netlist $(ECO1_FLOW)/synth.v
 
 SPARES_CHECK_DIR = $(SPARES_DIR)/check
 SPARES_MAX_DISTANCE = 550
