@@ -35,3 +35,21 @@ sepik_smg_eco1,slot_lane_cycles,33574
 sepik_smg_eco1,synth_cells,111758
 sepik_smg_eco1,timed_endpoints,128078
 sepik_smg_eco1,wire_length_um,1.07184e+07
+sepik_smg_spares,bench_lanes,2
+sepik_smg_spares,bench_overlap_end_ns,232147
+sepik_smg_spares,bench_overlap_start_ns,176786
+sepik_smg_spares,bench_slot_cycles,16787
+sepik_smg_spares,cell_area_um2,2.40253e+06
+sepik_smg_spares,core_area_um2,5.92571e+06
+sepik_smg_spares,die_area_um2,6.04157e+06
+sepik_smg_spares,excepted_endpoints,468
+sepik_smg_spares,exceptions,11
+sepik_smg_spares,hold_slack_ns,0.127968
+sepik_smg_spares,max_delays_ns,71.51
+sepik_smg_spares,period_ns,6.51
+sepik_smg_spares,power_mw,243.824
+sepik_smg_spares,setup_slack_ns,0.031169
+sepik_smg_spares,slot_lane_cycles,33574
+sepik_smg_spares,synth_cells,111758
+sepik_smg_spares,timed_endpoints,128078
+sepik_smg_spares,wire_length_um,1.07843e+07
