@@ -12,7 +12,14 @@ run. Release 1.1 is release 1.0 with the SLOTS register added by an ECO on
 the same layout (``eco/README.rst``). Its pins, pin order, outline and every
 placed cell of release 1.0 are kept, so the placement and pin figures below
 hold for both; ``make eco1-views`` writes its views into
-``build/eco1/flow/views``.
+``build/eco1/flow/views``. Release 1.2 adds 84 groups of spare cells to
+release 1.1's layout (``spares/README.rst``), again with pins, outline and
+every placed cell kept; ``make spares-views`` writes its views into
+``build/spares/flow/views``. Its netlist holds the 1,680 spares and 588 tie
+cells, whose outputs are unconnected; a chip-level linter that flags
+floating outputs should waive the ``spare_*`` instances. The spare flops are
+held in reset and are on no scan chain, so test patterns and the chain
+lengths are those of release 1.1.
 
 Placement and pins
 ------------------

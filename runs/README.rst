@@ -76,6 +76,10 @@ run 39 ECO 1    ECO        -0.038    -0.052   0.131    n/a              0     4.
 run 40 ECO 1    ECO        -0.049    n/a      0.131    n/a              0     n/a
 run 41 ECO 1    ECO        -0.005    -0.008   0.130    n/a              0     4.27 mm2, 72%
 run 42 ECO 1    ECO        -0.005    -0.008   0.130    n/a              0     4.27 mm2, 72%
+run 43 ECO 1    spares     -0.015    -0.042   0.130    n/a              0     n/a
+run 44 ECO 1    spares     -0.008    -0.018   0.130    n/a              0     4.31 mm2, 73%
+run 45 ECO 1    spares     -0.026    -0.055   0.130    n/a              0     n/a
+run 46 ECO 1    spares     -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -189,6 +193,12 @@ Whole sign-off runs
 - ``signoff-11-release-1-1.rst``: ``make signoff`` from a clean checkout of
   8307c06; run 30 again and run 42 (ECO 1), both SIGNOFF PASS, every own
   check passing. Release 1.1.
+- ``spares-01-spare-cells.rst``: the spare cells on run 42's database (runs
+  43 to 46), the placement and keep-outs, distances by region.
+- ``trial-01-metal-only.rst``: a metal-only change on the spared layout,
+  with every other net's wiring held. Not released.
+- ``signoff-12-release-1-2.rst``: ``signoff --release`` on run 42 (ECO 1),
+  and ``make signoff`` from a clean checkout with release 1.2 judged.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
@@ -216,5 +226,12 @@ in the working tree; their rows are the flow's timing after the ECO's finish
 stage (``eco-01-slots-register.rst``). Run 42 is the ECO of the release
 run (sign-off 11), equal to run 41; it is release 1.1.
 
+Runs 43 to 46 add the spare cells to run 42's database, made in the working
+tree; their rows are the spare stage's own timing, and from run 44 on the
+stage places every spare itself (``spares-01-spare-cells.rst``). Run 46 is
+release 1.2.
+
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of sign-off 09.
+of sign-off 09 for release 1.0, of sign-off 11 for ECO 1, and of the spared
+layout (run 46) from ``signoff run signoff/sepik_smg_spares.toml --record``
+without DRC, which sign-off 12 then compared with.

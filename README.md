@@ -9,7 +9,7 @@ at 153.6 MHz, with two lanes and 24 SRAM macros.
 
 ![routed layout, run 30](runs/images/route-30-layout.png)
 
-**Status.** Two releases stand on the same layout. Tags are not carried
+**Status.** Three releases stand on the same layout. Tags are not carried
 by the landed repository, so each release names its commit.
 
 - **Release 1.0** (tag `v1.0`, commit 833b048) is signed off. `make signoff`
@@ -20,12 +20,17 @@ by the landed repository, so each release names its commit.
 - **Release 1.1** (commit 8307c06) adds the SLOTS register as an ECO on
   release 1.0's routed database (`eco/README.rst`). `make signoff` from a
   clean checkout of 8307c06 (sign-off 11, `runs/signoff-11-release-1-1.rst`)
-  rebuilt run 30 bit for bit and signed it off again (SIGNOFF PASS), then
-  built the ECO layout (run 42, equal to run 41) and ended SIGNOFF PASS on
-  `signoff/sepik_smg_eco1.toml` (29 checks pass), with all 13 own checks of
-  the ECO layout and every step passing (11 of 11, 188 minutes). The ECO
-  configuration has not yet been run with `--release`; its figures for the
-  record check were written by sign-off 11 and are committed with it.
+  rebuilt run 30 bit for bit, built the ECO layout (run 42) and ended
+  SIGNOFF PASS on both configurations with every own check passing.
+  `signoff run signoff/sepik_smg_eco1.toml --release` on run 42 then passed
+  as well (30 checks, sign-off 12).
+- **Release 1.2** adds 84 groups of spare cells to release 1.1's routed
+  database, so that a fix after tapeout can be made in metal alone
+  (`spares/README.rst`, `runs/spares-01-spare-cells.rst`). RELEASE_1_2_STATUS
+
+A metal-only trial on the spared layout (not released) put two spare
+inverters into a register-file net by wiring alone, with every other net's
+wiring held (`runs/trial-01-metal-only.rst`). TRIAL_STATUS
 
 **RTL freeze.** The RTL is frozen at commit 51c2862 with `LANES` = 2. The
 outline is a 3:2 die of 3004.32 x 2010.96 um (6.04 mm2, the locked die area
@@ -107,6 +112,26 @@ sign-off reads at +0.032 ns; it stands under `flow-slack` in
 | ECO goals | derived in `signoff/sepik_smg_eco1.toml` | n/a | 727 cells added (at most 759), 255 removed (255), 0 resized (2), 0 moved (2), 5,300 nets routed again (6,000) |
 | DRC, LVS, electrical | clean | clean | clean (sign-off 11) |
 
+Release 1.2 (spares) against release 1.1, from sign-off 12 (`make signoff`
+from a clean checkout, on run 46) and the own checks of the spared layout.
+Targets not listed are unchanged.
+
+| target | specification | release 1.1 (run 42) | release 1.2 (run 46) |
+|---|---|---|---|
+| setup, slow, every mode | slack >= 0 | +0.032 ns | +0.031 ns (the read multiplexer path `taken_addr[2]` to `core_rdata[6]` kept clear by the stage's keep-out) |
+| setup, typical and fast | slack >= 0 | +1.437, +1.914 ns | +1.437, +1.914 ns |
+| hold, slow, typical and fast | >= 0 | +0.313, +0.221, +0.128 ns | +0.312, +0.221, +0.128 ns |
+| shift mode | slack >= 0 | +16.40 ns | +16.39 ns |
+| static IR drop, virus | 1.6% | VDD 0.78%, VSS 0.69% | VDD 0.778%, VSS 0.691% (no decap in the design, none removed) |
+| IR under BIST and under shift | 1.6% (2% at 1.25 x) | BIST 1.043%, shift 0.477% (0.596%) | BIST 1.043%, shift 0.477% (0.597% at 1.25 x) |
+| skew, clk, with macro pins | 0.6 ns | 0.590 ns slow | 0.588 ns slow, 0.427 typical, 0.326 fast |
+| power, virus | | 243.7 mW | 243.8 mW |
+| scan | chains unchanged | 1,254 to 1,255 flops, 18,937 in all | the same chains, flop for flop; 252 spare flops off them |
+| frozen release | ports, pins, pin order, outline, placement, clock tree kept | n/a | kept; only the spare flops excepted from the clock tree |
+| goals | derived in `signoff/sepik_smg_spares.toml` | n/a | 2,268 cells added (exactly 2,268), 0 removed, resized or moved, 1,745 nets routed again (at most 3,948) |
+| spares | 1% to 2% of the logic cells, every kind near every cell | none | 1,680 spares in 84 groups (1.5%), every logic cell within 544 um of a group, 95% within 228 um (`check-spares`) |
+| DRC, LVS, electrical | clean | clean | clean (sign-off 12) |
+
 What is open:
 
 - Setup at slow closes by useful skew in the ECO (`flow/useful_skew.tcl`,
@@ -152,7 +177,10 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make eco1-layout` | release 1.1: the SLOTS ECO on release 1.0's database, into `build/eco1/flow` (`eco/README.rst`) |
 | `make eco1-views`, `make eco1-checks` | the hand-off views and the own checks of the ECO layout |
 | `signoff run signoff/sepik_smg_eco1.toml` | the whole sign-off of the ECO layout, against the patched RTL |
-| `make signoff` | from a clean checkout: release 1.0's flow, views, sign-off and own checks, then the ECO's |
+| `make spares-layout` | release 1.2: the spare cells on release 1.1's database, into `build/spares/flow` (`spares/README.rst`) |
+| `make spares-views`, `make spares-checks` | the hand-off views and the own checks of the spared layout, `check-spares` among them |
+| `signoff run signoff/sepik_smg_spares.toml` | the whole sign-off of the spared layout |
+| `make signoff` | from a clean checkout: builds release 1.0, 1.1 and 1.2 in turn, then judges the releases named in `RELEASES` (default `1.2`, the newest; `RELEASES="1.0 1.1 1.2"` judges all) with `signoff --release`, the views and the own checks; its last lines name the releases judged |
 
 The own checks stand in for what the sign-off command does not measure: scan
 shift, reset to known outputs, the recurrence bound, the testbench with the
@@ -170,6 +198,7 @@ the floorplan rules, and the routed layout's misses against the pending list.
 | `constraints/` | one SDC per mode: func, shift, bist |
 | `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and GDS stages |
 | `eco/` | functional ECOs on the frozen release: patches, patch finder and layout script |
+| `spares/` | the spare-cell stage, its check and the metal-only trial |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, review table, integration notes, checks |
