@@ -48,7 +48,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=regs",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_start"
     ]
   },
   "spec": "doc/plan.rst",

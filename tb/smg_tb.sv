@@ -203,6 +203,7 @@ module smg_tb;
   int source_beat = 0;
   bit est_taken = 1'b0;
   bit start_hold = 1'b0;
+  longint first_beat_cycle = -1; // the first beat of the next carrier-slot waits for this edge
   int gap_percent = 0;
   bit noisy = 1'b0;
   int strobe_requests = 0;
@@ -716,7 +717,7 @@ module smg_tb;
         source_beat = 0;
         jobs_taken++;
       end
-      if (rst_n && source_active && !(source_beat == 0 && (strobe_now || start_hold)))
+      if (rst_n && source_active && !(source_beat == 0 && (strobe_now || start_hold || cycle + 1 < first_beat_cycle)))
         present = gap_percent == 0 || random_below(100) >= gap_percent;
       if (present) begin
         est_valid = 1'b1;
@@ -1809,6 +1810,144 @@ module smg_tb;
     read_id();
   endtask
 
+  // Picks the falling reg_clk edge for a request, at least `lead` cycles ahead, that lies 0.2 to
+  // 0.4 of a clk period after a clk rise. Requests raised at that phase cross to the core in
+  // the same number of cycles, so a sweep of an event against them is repeatable.
+  // The phase is taken from edge_time, which moves together with cycle. A falling reg_clk edge
+  // can meet a clk rise in one time step, before the monitor has counted that rise.
+  task automatic plan_request(int lead, output int edges, output longint raise_cycle);
+    realtime now = $realtime;
+    for (edges = 1; edges <= 64; edges++) begin
+      realtime since = now + edges * reg_period - edge_time;
+      longint rises = longint'($floor(since / clk_period));
+      real phase = (since - rises * clk_period) / clk_period;
+      if (rises >= lead && phase >= 0.2 && phase < 0.4) begin
+        raise_cycle = cycle + rises;
+        return;
+      end
+    end
+    fail("bench error: no falling reg_clk edge at the wanted phase");
+    finish_run();
+  endtask
+
+  task automatic raise_planned(int edges, longint raise_cycle, bit write, bit [7:0] address, bit [31:0] wdata);
+    repeat (edges) @(negedge reg_clk);
+    if (cycle != raise_cycle)
+      fail($sformatf("bench error: request planned for cycle %0d went up in cycle %0d", raise_cycle, cycle));
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    open_window(address);
+  endtask
+
+  // TEST: BIST START AGAINST A FIRST BEAT
+  // BIST_START raised at the fixed phase, with the first beat of a carrier-slot offered from the
+  // edge `offset` cycles after the cycle in which reg_req rises. A beat taken before the start
+  // acts puts the carrier-slot in flight, so the start is refused. A start that is taken holds
+  // est_ready low from the cycle in which it acts, so no beat may be taken between the request
+  // and the end of the test.
+  task automatic bist_start_point(int offset, output bit refused);
+    int id = slots_started;
+    int edges;
+    longint raise_cycle;
+    bit [31:0] value;
+    start_hold = 1'b1;
+    send(2 + id % 8, parity);
+    @(negedge reg_clk);
+    while (reg_ack) @(negedge reg_clk);
+    plan_request(3, edges, raise_cycle);
+    first_beat_cycle = raise_cycle + offset;
+    start_hold = 1'b0;
+    raise_planned(edges, raise_cycle, 1'b1, ADDR_CONTROL, BIST_START);
+    await_ack(value);
+    drop_request();
+    judge_write(ADDR_CONTROL, BIST_START);
+    wait_started(id + 1);
+    first_beat_cycle = -1;
+
+    // a beat inside the window leaves the outcome to FLAGS.BIST
+    if (bist_outcome == UNDECIDED) begin
+      flags_unknown[FLAG_BIST] = 1'b1;
+      check_flags();
+      if (!flags[FLAG_BIST]) begin
+        fail($sformatf("BIST start taken although the first beat was taken %0d cycles after the request rose",
+                       slot_start_cycle[id] - raise_cycle));
+        finish_run();
+      end
+      bist_outcome = REFUSED;
+    end
+    refused = bist_outcome == REFUSED;
+    drain();
+    clear_flags();
+  endtask
+
+  task automatic test_bist_start();
+    bit tag;
+    bit [31:0] value;
+    int first;
+    int edges;
+    int span;
+    int switches;
+    int last_refused;
+    longint raise_cycle;
+    string outcomes;
+    bit refused [0:31];
+    cycle_limit = 200000;
+    read_id();
+    use_table(3, tag);
+
+    // a refused start before any test leaves the BIST state at its reset value
+    first = slots_started;
+    send(2, tag);
+    wait_started(first + 1);
+    write_register(ADDR_CONTROL, BIST_START);
+    if (bist_outcome != REFUSED)
+      fail("BIST start with a carrier-slot in flight was not refused");
+    port_access(1'b0, ADDR_STATUS, 32'h0, value);
+    if (value[8:6] != 3'b000)
+      fail($sformatf("STATUS %03h after a refused BIST start, expected BIST_RUN, BIST_DONE and BIST_PASS low", value[8:0]));
+    expect_flags(6'h08);
+    clear_flags();
+    drain();
+
+    // length of a window at the fixed phase
+    @(negedge reg_clk);
+    while (reg_ack) @(negedge reg_clk);
+    plan_request(3, edges, raise_cycle);
+    raise_planned(edges, raise_cycle, 1'b0, ADDR_STATUS, 32'h0);
+    await_ack(value);
+    drop_request();
+    judge_read(ADDR_STATUS, value);
+    span = int'(window_end - raise_cycle);
+    if (span > 30) begin
+      fail($sformatf("bench error: a window of %0d cycles is too long for the sweep", span));
+      span = 30;
+    end
+
+    // The first beat moves from the request to the end of the window. The start is refused up
+    // to one offset and taken from the next on.
+    for (int offset = 0; offset <= span; offset++)
+      bist_start_point(offset, refused[offset]);
+    switches = 0;
+    last_refused = -1;
+    outcomes = "";
+    for (int offset = 0; offset <= span; offset++) begin
+      outcomes = {outcomes, refused[offset] ? "1" : "0"};
+      if (refused[offset])
+        last_refused = offset;
+      if (offset > 0 && refused[offset] != refused[offset-1])
+        switches++;
+    end
+    note($sformatf("BIST start refused with the first beat at offsets 0 to %0d: %s, last refused at %0d", span, outcomes,
+                   last_refused));
+    if (!refused[0] || refused[span] || switches != 1)
+      fail($sformatf("a BIST start against a first beat is not refused first, then taken, with one switch (%0d switches)",
+                     switches));
+    final_checks();
+    read_check(ADDR_BIST_FAIL);
+  endtask
+
   // TEST: MEMORY BIST
   task automatic test_bist();
     bit [31:0] value;
@@ -1899,6 +2038,7 @@ module smg_tb;
       "reg_reset": test_reg_reset();
       "regs": test_regs();
       "bist": test_bist();
+      "bist_start": test_bist_start();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -76,7 +76,7 @@ index 14b6dc1..528d1f7 100644
  - The outputs of the virus carrier-slots still in flight when the run stops
    (three of five at two lanes), and the data of the carrier-slot that runs on
 diff --git a/tb/smg_tb.sv b/tb/smg_tb.sv
-index 322efc2..f3cb286 100644
+index c22c5df..b8ee0d1 100644
 --- a/tb/smg_tb.sv
 +++ b/tb/smg_tb.sv
 @@ -14,6 +14,7 @@ module smg_tb;
@@ -131,7 +131,7 @@ index 322efc2..f3cb286 100644
    // CARRIER-SLOTS IN FLIGHT
    int slots_started = 0;
    int slots_retired = 0;
-@@ -208,6 +225,7 @@ module smg_tb;
+@@ -209,6 +226,7 @@ module smg_tb;
    int strobe_requests = 0;
    int strobes_issued = 0;
    bit release_request = 1'b0;
@@ -139,7 +139,7 @@ index 322efc2..f3cb286 100644
  
    // OUTPUT BACKPRESSURE
    int gram_ready_percent = 100;
-@@ -216,6 +234,16 @@ module smg_tb;
+@@ -217,6 +235,15 @@ module smg_tb;
    int resp_stall = 0;
    int stall_percent = 0;
  
@@ -149,14 +149,13 @@ index 322efc2..f3cb286 100644
 +  bit hold_resp_last = 1'b0;
 +  longint gram_take_cycle = -1;
 +  longint resp_take_cycle = -1;
-+  longint first_beat_cycle = -1; // the first beat of the next carrier-slot waits for this edge
 +  longint strobe_cycle = -1;     // a strobe placed at this edge
 +  longint strobe_seen_cycle = -1;
 +
    // REGISTER PORT MONITOR
    bit window_open = 1'b0;
    bit window_reset = 1'b0;
-@@ -230,6 +258,9 @@ module smg_tb;
+@@ -231,6 +258,9 @@ module smg_tb;
    bit [5:0] window_flags_can1 = '0;
    bit [5:0] window_flag_events = '0;
    bit [31:0] window_open_value = '0;
@@ -166,7 +165,7 @@ index 322efc2..f3cb286 100644
    longint window_start = 0;
    longint window_end = 0;
    int commit_outcome = ACTED;
-@@ -398,6 +429,9 @@ module smg_tb;
+@@ -399,6 +429,9 @@ module smg_tb;
      bist_done = 1'b0;
      bist_pass = 1'b0;
      bist_settle = 0;
@@ -176,7 +175,7 @@ index 322efc2..f3cb286 100644
      for (int b = 0; b < 2; b++) begin
        inflight_bank[b] = 0;
        for (int i = 0; i < TABLE_WORDS; i++)
-@@ -431,10 +465,18 @@ module smg_tb;
+@@ -432,10 +465,18 @@ module smg_tb;
    endfunction
  
    // register monitor window, sampled once per clk cycle
@@ -196,7 +195,7 @@ index 322efc2..f3cb286 100644
      window_status_can1 |= status | unsure;
      window_status_can0 |= ~status | unsure;
      window_flags_can1 |= flags | flags_unknown;
-@@ -481,6 +523,7 @@ module smg_tb;
+@@ -482,6 +523,7 @@ module smg_tb;
    function automatic void retire_slots();
      while (slots_retired < slots_started && slot_gram_done[slots_retired] && slot_resp_done[slots_retired]) begin
        slot_done_cycle[slots_retired] = cycle;
@@ -204,7 +203,7 @@ index 322efc2..f3cb286 100644
        inflight_total--;
        inflight_bank[slot_bank[slots_retired]]--;
        slots_retired++;
-@@ -615,8 +658,10 @@ module smg_tb;
+@@ -616,8 +658,10 @@ module smg_tb;
        end else begin
          if (cycle == release_cycle + 1 && est_ready)
            fail("est_ready is high in the first cycle after the core reset release");
@@ -216,7 +215,7 @@ index 322efc2..f3cb286 100644
          if (bist_settle > 0)
            bist_settle--;
  
-@@ -626,8 +671,10 @@ module smg_tb;
+@@ -627,8 +671,10 @@ module smg_tb;
          if (resp_hold && (!resp_valid || resp_data !== resp_held_data || resp_last !== resp_held_last))
            fail("response beat changed or withdrawn before it was taken");
  
@@ -228,7 +227,7 @@ index 322efc2..f3cb286 100644
  
          // memory test ends when est_ready rises again
          if (bist_running && est_ready) begin
-@@ -703,6 +750,11 @@ module smg_tb;
+@@ -704,6 +750,11 @@ module smg_tb;
        strobe_now = 1'b1;
        strobe_requests--;
        strobes_issued++;
@@ -240,16 +239,7 @@ index 322efc2..f3cb286 100644
      end
  
      if (!hold) begin
-@@ -716,7 +768,7 @@ module smg_tb;
-         source_beat = 0;
-         jobs_taken++;
-       end
--      if (rst_n && source_active && !(source_beat == 0 && (strobe_now || start_hold)))
-+      if (rst_n && source_active && !(source_beat == 0 && (strobe_now || start_hold || cycle + 1 < first_beat_cycle)))
-         present = gap_percent == 0 || random_below(100) >= gap_percent;
-       if (present) begin
-         est_valid = 1'b1;
-@@ -755,6 +807,11 @@ module smg_tb;
+@@ -756,6 +807,11 @@ module smg_tb;
          resp_stall = 1 + random_below(60);
        resp_ready = random_below(100) < resp_ready_percent;
      end
@@ -261,7 +251,7 @@ index 322efc2..f3cb286 100644
    end
  
    // CLOCK GENERATORS
-@@ -817,6 +874,14 @@ module smg_tb;
+@@ -818,6 +874,14 @@ module smg_tb;
        port_reset_seen = 1'b0;
    end
  
@@ -276,7 +266,7 @@ index 322efc2..f3cb286 100644
    always @(reg_ack or reg_rdata) begin
      if (checks_on && $realtime != reg_rise_time && $realtime != port_reset_time)
        fail("reg_ack or reg_rdata changed away from a reg_clk edge");
-@@ -836,10 +901,12 @@ module smg_tb;
+@@ -837,10 +901,12 @@ module smg_tb;
      window_flags_can1 = '0;
      window_flag_events = '0;
      window_open_value = is_code_register(address) ? bank_regs[address[7]][int'(address[5:0])] : '0;
@@ -290,7 +280,7 @@ index 322efc2..f3cb286 100644
    endtask
  
    // The host drives on the falling reg_clk edge and raises a request only once it has
-@@ -921,6 +988,17 @@ module smg_tb;
+@@ -922,6 +988,17 @@ module smg_tb;
      end else if (address == ADDR_BIST_FAIL) begin
        if (value[23:0] != 0)
          fail($sformatf("BIST_FAIL read %06h", value[23:0]));
@@ -308,7 +298,7 @@ index 322efc2..f3cb286 100644
      end else if (is_code_register(address)) begin
        bit [31:0] mask = code_field_mask(address);
        expected = bank_regs[address[7]][int'(address[5:0])];
-@@ -1742,7 +1820,7 @@ module smg_tb;
+@@ -1743,7 +1820,7 @@ module smg_tb;
    endtask
  
    task automatic test_regs();
@@ -317,7 +307,7 @@ index 322efc2..f3cb286 100644
      cycle_limit = 150000;
      read_id();
      check_status();
-@@ -1771,6 +1849,7 @@ module smg_tb;
+@@ -1772,6 +1849,7 @@ module smg_tb;
      write_register(ADDR_ID, 32'h0);
      write_register(ADDR_STATUS, 32'hFFFF_FFFF);
      write_register(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
@@ -325,8 +315,8 @@ index 322efc2..f3cb286 100644
      sweep_reads();
  
      // FLAGS: each bit set by its event and cleared only by writing 1 to it
-@@ -1809,6 +1888,439 @@ module smg_tb;
-     read_id();
+@@ -1948,6 +2026,419 @@ module smg_tb;
+     read_check(ADDR_BIST_FAIL);
    endtask
  
 +  // TEST: FINISHED CARRIER-SLOTS
@@ -335,26 +325,6 @@ index 322efc2..f3cb286 100644
 +    read_register(ADDR_SLOTS, value);
 +    if (value != {16'h0, expected})
 +      fail($sformatf("SLOTS read %08h, the run expected %0d", value, expected));
-+  endtask
-+
-+  // Picks the falling reg_clk edge for a request, at least `lead` cycles ahead, that lies 0.2 to
-+  // 0.4 of a clk period after a clk rise. Requests raised at that phase cross to the core in
-+  // the same number of cycles, so a sweep of the finish against them is repeatable.
-+  // The phase is taken from edge_time, which moves together with cycle. A falling reg_clk edge
-+  // can meet a clk rise in one time step, before the monitor has counted that rise.
-+  task automatic plan_request(int lead, output int edges, output longint raise_cycle);
-+    realtime now = $realtime;
-+    for (edges = 1; edges <= 64; edges++) begin
-+      realtime since = now + edges * reg_period - edge_time;
-+      longint rises = longint'($floor(since / clk_period));
-+      real phase = (since - rises * clk_period) / clk_period;
-+      if (rises >= lead && phase >= 0.2 && phase < 0.4) begin
-+        raise_cycle = cycle + rises;
-+        return;
-+      end
-+    end
-+    fail("bench error: no falling reg_clk edge at the wanted phase");
-+    finish_run();
 +  endtask
 +
 +  // An access at the fixed phase, with the event given placed at the edge `offset` cycles after
@@ -765,10 +735,10 @@ index 322efc2..f3cb286 100644
    // TEST: MEMORY BIST
    task automatic test_bist();
      bit [31:0] value;
-@@ -1899,6 +2411,7 @@ module smg_tb;
-       "reg_reset": test_reg_reset();
+@@ -2039,6 +2530,7 @@ module smg_tb;
        "regs": test_regs();
        "bist": test_bist();
+       "bist_start": test_bist_start();
 +      "slots": test_slots();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 3f05ab8..adb8c7f 100644
+index df38df0..2e94f44 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,30 +1,30 @@
@@ -66,12 +66,12 @@ index 3f05ab8..adb8c7f 100644
      "inc": [],
      "data": ["tests/cases"],
      "seconds": 40,
-@@ -48,11 +48,12 @@
-       "+test=core_reset",
+@@ -49,11 +49,12 @@
        "+test=reg_reset",
        "+test=regs",
--      "+test=bist"
-+      "+test=bist",
+       "+test=bist",
+-      "+test=bist_start"
++      "+test=bist_start",
 +      "+test=slots"
      ]
    },
