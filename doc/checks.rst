@@ -353,10 +353,25 @@ lane out of reset and ``test_mode`` low, a unit that is idle in a cycle must
 get no edge of its gated clock at the end of it. The front end is idle while
 ``fe_done`` is high and ``fe_start``, ``clear`` and ``st_wr_en`` are low, and
 the Gram unit while ``gram_done`` is high and ``gram_start`` and ``clear`` are
-low. The assertion runs in the fault bench and in all nine testbench runs, and
+low. The assertion runs in the fault bench and in every testbench run, and
 each lane must report both units idle for some cycles. A run fails on an
 assertion, a simulator error or a last line other than RESULT PASS or BENCH
 PASS.
+
+``bist_accesses.sv`` is bound into both macro wrappers in the fault bench and
+counts the BIST accesses at each macro port, sampled on the clock edge on
+which the macro takes them. Every access must be a plain read or a plain write.
+One test must give these counts, and all 32 ports must report:
+
+=============================== ===== ====== ==================================
+port                            reads writes reason
+=============================== ===== ====== ==================================
+store macro, 16                 1,536 1,280  five March reads and writes of 256
+                                             words, and the port B pass, which
+                                             the store takes through its one port
+estimate macro port A, 8        1,280 1,280  five March reads and writes
+estimate macro port B, 8        256   0      the port B pass
+=============================== ===== ====== ==================================
 
 At commit 0321c28 the check passed on the RTL in 6 s on four threads and failed
 on each of the three mutants, made by hand in a copy of one file as in the
@@ -382,6 +397,34 @@ It also failed with ``SIM`` naming no program (no run started) and with
 ``idle_gates.sv`` left out of the testbench runs (no lane reported). The
 faults reach into the kit's macro models by their internal names, so the check
 runs on the RTL only.
+
+The access count came with the survivors of the mutant seeds 2 to 4 on the
+ECO configuration (testbench notes, section "Mutants"). We made those that
+no testbench run kills by hand in a copy of the patched RTL. A mutant placed
+in one instance got a parameter in its module, set only there. The check ran
+the fault bench and the patched bench's eleven runs:
+
+=========================================== ====== ==============================================
+RTL                                         result figure
+=========================================== ====== ==============================================
+release 1.1 as committed                    PASS   all 32 ports as in the table above,
+                                                   1,770,362 idle unit-cycles over 12 runs
+release 1.0 as committed                    PASS   all 32 ports, 984,138 idle unit-cycles over
+                                                   11 runs
+``smg_sram_1p.sv``, BIST write enable       FAIL   store macro 7: 1,536 accesses both, 1,280
+inverted in store macro 7 (seed 2)                 neither
+``smg_sram_1p.sv``, BIST read enable stuck  FAIL   store macro 1: 1,280 writes with the read
+at 1 in store macro 1 (seed 2)                     enable high
+``smg_lane.sv``, lane 1's Gram gate enable  FAIL   2,933 to 244,679 clocked Gram idle cycles in
+with ``!rst_n`` inverted (seeds 2 and 4)           each of the 12 runs
+or stuck at 1 (seed 3)
+``smg_whitener.sv``, ``busy`` without its   FAIL   8 to 72 clocked front-end idle cycles in 8 of
+first three terms in lane 1 (seed 4)               the 12 runs
+=========================================== ====== ==============================================
+
+Both macro mutants pass BIST and every testbench run, and the fault bench's
+two faults are still found. With ``bist_accesses.sv`` left out of the fault
+bench's file list, no port reported and the check failed.
 
 Hand-off views
 --------------

@@ -168,7 +168,7 @@ MUTANT_TEST_FILES ?= $(RTL_FILES)
 check-mutant-tests:
 	@mkdir -p $(CHECK_DIR)
 	@printf '%s\n' $(CELL_MODELS) $(MUTANT_TEST_FILES) tests/mutant_tests/idle_gates.sv tests/mutant_tests/macro_faults.sv \
-	  tests/mutant_tests/bist_fault_tb.sv > $(CHECK_DIR)/mutant_faults.f
+	  tests/mutant_tests/bist_accesses.sv tests/mutant_tests/bist_fault_tb.sv > $(CHECK_DIR)/mutant_faults.f
 	@printf '%s\n' $(CELL_MODELS) $(MUTANT_TEST_FILES) $(BENCH_FILES) tests/mutant_tests/idle_gates.sv > $(CHECK_DIR)/mutant_gates.f
 	@$(PYTHON) tests/mutant_tests/run_mutant_tests.py --work $(CHECK_DIR) --design $(DESIGN_JSON) \
 	  --fault-sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/mutant_faults.f,bist_fault_tb)' \
