@@ -128,7 +128,8 @@ taken into the specification, and the test or run that covers it.
      - serious
      - ``est_ready`` is low from the accepted BIST start until the clear
        after it; a beat already taken counts as in flight, so BIST is refused.
-     - ``test=bist``
+     - ``test=bist``, and ``test=bist_start`` with the first beat swept
+       against the start
    * - S4
      - BIST accesses every macro each cycle, about three times the virus's
        macro rate, and the IR limit applied only to the virus.

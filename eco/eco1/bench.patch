@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 14b6dc1..528d1f7 100644
+index 3172869..bdf5e00 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -22,12 +22,16 @@ How a run judges
@@ -21,9 +21,9 @@ index 14b6dc1..528d1f7 100644
  
  Checked in every cycle of every run:
  
-@@ -136,6 +140,41 @@ Runs
-        BIST_PASS and BIST_FAIL = 0. The waiting carrier-slot and all later ones
-        correct. FLAGS.BIST on each refusal, the commit taken.
+@@ -149,6 +153,41 @@ Runs
+        one offset and taken from the next on (11 cycles after the request at
+        6.51 ns). Every carrier-slot correct.
       - R6, S3
 +   * - ``test=slots``
 +     - Eight carrier-slots on t03 (K = 1) and t06 (K = 2) with gaps and
@@ -63,7 +63,7 @@ index 14b6dc1..528d1f7 100644
  
  Vectors
  -------
-@@ -156,6 +195,11 @@ Not checked
+@@ -169,6 +208,11 @@ Not checked
    BIST_START written together (both are seen to act).
  - A strobe in the same cycle as a first beat, which the interface leaves open.
    The bench moves the strobe by a cycle instead.
@@ -73,8 +73,8 @@ index 14b6dc1..528d1f7 100644
 +- The SLOTS wrap in sign-off's runs. It would take 65,536 carrier-slots, so
 +  only ``slots_wrap_tb`` sees it, from a forced count.
  - The exact cycle of a FLAGS clear that meets a new event.
- - The outputs of the virus carrier-slots still in flight when the run stops
-   (three of five at two lanes), and the data of the carrier-slot that runs on
+ - A strobe in the first two clk cycles after the core reset is released. The
+   interface does not say whether it acts, and the RTL drops it.
 diff --git a/tb/smg_tb.sv b/tb/smg_tb.sv
 index c22c5df..b8ee0d1 100644
 --- a/tb/smg_tb.sv
