@@ -408,14 +408,14 @@ the fault bench and the patched bench's eleven runs:
 RTL                                         result figure
 =========================================== ====== ==============================================
 release 1.1 as committed                    PASS   all 32 ports as in the table above,
-                                                   1,770,362 idle unit-cycles over 12 runs
-release 1.0 as committed                    PASS   all 32 ports, 984,138 idle unit-cycles over
+                                                   1,769,975 idle unit-cycles over 12 runs
+release 1.0 as committed                    PASS   all 32 ports, 983,983 idle unit-cycles over
                                                    11 runs
 ``smg_sram_1p.sv``, BIST write enable       FAIL   store macro 7: 1,536 accesses both, 1,280
 inverted in store macro 7 (seed 2)                 neither
 ``smg_sram_1p.sv``, BIST read enable stuck  FAIL   store macro 1: 1,280 writes with the read
 at 1 in store macro 1 (seed 2)                     enable high
-``smg_lane.sv``, lane 1's Gram gate enable  FAIL   2,933 to 244,679 clocked Gram idle cycles in
+``smg_lane.sv``, lane 1's Gram gate enable  FAIL   2,933 to 244,613 clocked Gram idle cycles in
 with ``!rst_n`` inverted (seeds 2 and 4)           each of the 12 runs
 or stuck at 1 (seed 3)
 ``smg_whitener.sv``, ``busy`` without its   FAIL   8 to 72 clocked front-end idle cycles in 8 of

@@ -1810,9 +1810,11 @@ module smg_tb;
     read_id();
   endtask
 
-  // Picks the falling reg_clk edge for a request, at least `lead` cycles ahead, that lies 0.2 to
-  // 0.4 of a clk period after a clk rise. Requests raised at that phase cross to the core in
-  // the same number of cycles, so a sweep of an event against them is repeatable.
+  // Picks the falling reg_clk edge for a request, at least `lead` cycles ahead, whose request
+  // level reaches the core 0.4 to 0.6 of a clk period after a clk rise. The level rises one and
+  // a half reg_clk periods after that edge (pin register, then request level), and the core's
+  // synchronizer takes it at the next clk rise. Requests at that phase cross to the core in the
+  // same number of cycles, so a sweep of an event against them is repeatable.
   // The phase is taken from edge_time, which moves together with cycle. A falling reg_clk edge
   // can meet a clk rise in one time step, before the monitor has counted that rise.
   task automatic plan_request(int lead, output int edges, output longint raise_cycle);
@@ -1820,8 +1822,9 @@ module smg_tb;
     for (edges = 1; edges <= 64; edges++) begin
       realtime since = now + edges * reg_period - edge_time;
       longint rises = longint'($floor(since / clk_period));
-      real phase = (since - rises * clk_period) / clk_period;
-      if (rises >= lead && phase >= 0.2 && phase < 0.4) begin
+      realtime level = since + 1.5 * reg_period;
+      real phase = (level - $floor(level / clk_period) * clk_period) / clk_period;
+      if (rises >= lead && phase >= 0.4 && phase < 0.6) begin
         raise_cycle = cycle + rises;
         return;
       end

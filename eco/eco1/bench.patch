@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 3172869..bdf5e00 100644
+index 5b0329e..7007109 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -22,12 +22,16 @@ How a run judges
@@ -21,7 +21,7 @@ index 3172869..bdf5e00 100644
  
  Checked in every cycle of every run:
  
-@@ -149,6 +153,41 @@ Runs
+@@ -150,6 +154,40 @@ Runs
         one offset and taken from the next on (11 cycles after the request at
         6.51 ns). Every carrier-slot correct.
       - R6, S3
@@ -33,9 +33,8 @@ index 3172869..bdf5e00 100644
 +       ``reg_ack``, one offset each, then the same for STATUS reads, then
 +       writes to the free bank of the closed timeslot against the first beat
 +       of a stale carrier-slot on it, then commits against a strobe. These
-+       requests rise on a falling reg_clk edge 0.2 to 0.4 of a clk period
-+       after a rising clk edge, so every one crosses in the same number of
-+       cycles. Memory BIST from idle.
++       requests rise at the phase of ``test=bist_start``, so every one
++       crosses in the same number of cycles. Memory BIST from idle.
 +       ``rst_n`` alone in mid-traffic with a SLOTS read open, with nothing
 +       open and a read in the first reg_clk cycle after the release, and
 +       with a read raised during the reset. ``reg_rst_n`` alone in
@@ -63,7 +62,7 @@ index 3172869..bdf5e00 100644
  
  Vectors
  -------
-@@ -169,6 +208,11 @@ Not checked
+@@ -170,6 +208,11 @@ Not checked
    BIST_START written together (both are seen to act).
  - A strobe in the same cycle as a first beat, which the interface leaves open.
    The bench moves the strobe by a cycle instead.
@@ -76,7 +75,7 @@ index 3172869..bdf5e00 100644
  - A strobe in the first two clk cycles after the core reset is released. The
    interface does not say whether it acts, and the RTL drops it.
 diff --git a/tb/smg_tb.sv b/tb/smg_tb.sv
-index c22c5df..b8ee0d1 100644
+index d95279c..8056fd7 100644
 --- a/tb/smg_tb.sv
 +++ b/tb/smg_tb.sv
 @@ -14,6 +14,7 @@ module smg_tb;
@@ -315,7 +314,7 @@ index c22c5df..b8ee0d1 100644
      sweep_reads();
  
      // FLAGS: each bit set by its event and cleared only by writing 1 to it
-@@ -1948,6 +2026,419 @@ module smg_tb;
+@@ -1951,6 +2029,419 @@ module smg_tb;
      read_check(ADDR_BIST_FAIL);
    endtask
  
@@ -735,7 +734,7 @@ index c22c5df..b8ee0d1 100644
    // TEST: MEMORY BIST
    task automatic test_bist();
      bit [31:0] value;
-@@ -2039,6 +2530,7 @@ module smg_tb;
+@@ -2042,6 +2533,7 @@ module smg_tb;
        "regs": test_regs();
        "bist": test_bist();
        "bist_start": test_bist_start();
