@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5b0329e..7007109 100644
+index 148c199..4677bde 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -22,12 +22,16 @@ How a run judges
