@@ -26,11 +26,25 @@ by the landed repository, so each release names its commit.
   as well (30 checks, sign-off 12).
 - **Release 1.2** adds 84 groups of spare cells to release 1.1's routed
   database, so that a fix after tapeout can be made in metal alone
-  (`spares/README.rst`, `runs/spares-01-spare-cells.rst`). RELEASE_1_2_STATUS
+  (`spares/README.rst`, `runs/spares-01-spare-cells.rst`).
+  `make signoff` from a clean checkout of commit 57660db (sign-off 12,
+  `runs/signoff-12-release-1-2.rst`) rebuilt releases 1.0 and 1.1 bit for
+  bit, built the spared layout (run 46) and passed every own check of it
+  (15 of 15); its sign-off step was killed for memory by a run beside it,
+  and the same step alone in the same clone ended SIGNOFF PASS under `--release` (30 checks). Release 1.2 is commit 57660db; the commits after it add tests and records. The spares
+  are 1,680 cells in 84 groups (1.5% of the cells), each with inverters,
+  buffers, NAND2, NOR2, AOI21, OAI21, AOI22, XNOR2, MUX2 and three scan flops
+  with asynchronous reset, tied low and unconnected at the outputs, on a 250
+  um grid that is four times denser at the register file and the sequencer.
+  Every logic cell has a group within 544 um, 95% within 228 um.
 
 A metal-only trial on the spared layout (not released) put two spare
 inverters into a register-file net by wiring alone, with every other net's
-wiring held (`runs/trial-01-metal-only.rst`). TRIAL_STATUS
+wiring held (`runs/trial-01-metal-only.rst`). The trial routed six nets (the register
+net, two new nets and three tie nets) in under a minute, changed Metal1 to
+Metal4 and Via1 to Via3 only, and sign-off's `frozen` check with
+`base_layers` passed, as did equivalence, timing and LVS. It was made on a
+development layout of the spare stage (run 44), not on release 1.2's.
 
 **RTL freeze.** The RTL is frozen at commit 51c2862 with `LANES` = 2. The
 outline is a 3:2 die of 3004.32 x 2010.96 um (6.04 mm2, the locked die area
@@ -157,6 +171,16 @@ What is open:
   (`runs/signoff-06-run26.rst`) are not on run 30, and their cause was not
   found.
 - The hand-off abstract has not been tried in a chip-level route.
+- Mutant probes with other seeds than CI's: seed 2 catches 24 of 30 on
+  both releases (85% needed), seeds 3 and 4 pass. Of the six left, two are
+  caught by `make check-mutant-tests` only, three are equivalent, and one
+  (the strobe pin not reset) acts on a strobe in the first two cycles after
+  the core reset, which the interface does not yet define (`tb/README.rst`).
+- The spare stage routed some tie nets over the spares' open outputs, so a
+  fix must route those tie nets again with the change, as the metal-only
+  trial did. The trial ran on run 44, not on release 1.2's run 46.
+- The store band's cells in the overflowing middle of channels A and B are
+  up to 544 um from a spare group, since no group goes there.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
