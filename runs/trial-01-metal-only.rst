@@ -115,6 +115,17 @@ trial stage in all              44
 finish stage                    174
 =============================== =======
 
+The release's spared layout
+---------------------------
+
+The same targets on release 1.2's spared layout (``SPARES_DIR=build/spares``,
+``TRIAL_DIR=build/trial-dev/release``; 84 groups, 286,425 cells) found the
+same six candidates, chose the same net and pair, and routed the six nets
+with the same wire to the hundredth of a micron. They held 143,864 nets, the
+stage took 52 s and the finish stage 202 s, and the flow's timing stayed at
+that layout's -0.006 ns setup and +0.130 ns hold with no marker. That layout
+was not signed off.
+
 Sign-off
 --------
 
@@ -133,7 +144,19 @@ spares=build/spares2/flow``, out folder ``build/trial-dev/signoff``) gave::
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
 
 and was then killed (``make: *** ... Killed`` after 3,529 s) while drc and
-routing were still running, so it wrote no verdict or ``report.json``.
+routing were still running, so it wrote no verdict or ``report.json``. The
+same configuration with ``--only frozen,goals,routing`` (out folder
+``build/trial-dev/signoff-layout``) then gave::
+
+    PASS  frozen       12 of 12 items passed, 281 s
+    PASS  routing      6 of 6 items passed, 685 s
+    ERROR goals        5 of 7 items passed, 0 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6 router_violations=0
+
+The two goals in error are the locked ones on the bench's slot cycles and
+the die area, whose checks were not in the run. The trial's own five goals
+passed (no cell added, removed, resized or moved, 6 nets routed again
+against at most 10).
 
 ============================ ==========================================
 check                        result on build/trial-dev (spares2 layout)
@@ -149,8 +172,11 @@ slack                        63 of 63; setup +0.031 ns at slow (lane 0
                              ``request_addr[7]`` +0.311 ns at fast
 lvs                          11 of 11, the SRAMs as black boxes
 antenna, electrical          pass
-ROUTING_RESULT
-DRC_RESULT
+routing                      6 of 6: 0 rule violations, 0 opens of
+                             143,856 signal nets, 0 shorts
+goals (the trial's own)      5 of 5
+drc                          not judged: each run that held it was
+                             killed before it ended
 ============================ ==========================================
 
 What went wrong on the way
@@ -174,9 +200,16 @@ What went wrong on the way
 - ``spare_002_low_7`` has Metal4 wire, so with the rule held to Metal3 no
   net was left (at 40, 60 or 80 um). The rule and the route now stop at
   Metal4, and ``[frozen] layers`` holds Via4 and up.
-- The first sign-off run was killed by the kernel for memory after
-  antenna, equiv, frozen, electrical and slack had passed, while another
-  sign-off shared the machine. The run above is the second.
+- Sign-off runs were killed before their end four times. The first was
+  taken by the kernel's out-of-memory killer after antenna, equiv, frozen,
+  electrical and slack had passed, while other sign-off runs shared the
+  machine; the second (the run above) was killed during drc and routing;
+  two runs of frozen, routing and drc alone ended without a message. The
+  routing and drc lines therefore come from runs of their own.
+- ``trial_def.py`` was seen to fail on a change whose load pin is not on
+  the net (``net u_reg_port.addr_pin\[7\] does not join ... to _107799_
+  B1``) and on a scratch DEF with one regular net too many (``the scratch
+  session holds 1 regular nets that were not to be routed``).
 - The round trip through DEF marks the VDD and VSS pins ``+ SPECIAL`` in
   the final DEF. Nothing else outside the six nets differs from the spared
   DEF, and ``pins`` passes.
@@ -192,10 +225,9 @@ Limits
 - The steps take under a minute on this layout, because the scratch session
   routes six nets. Its held DEF is 232 MB, and the finish stage takes three
   minutes.
-- The trial was made on ``build/spares2``. The release's spared layout will
-  be in ``build/spares/flow``; the same targets take it when ``SPARES_DIR``
-  and ``TRIAL_DIR`` are left at their defaults.
-- Not run here: the goals of the configuration (no cell added, removed,
-  resized or moved, at most 10 nets routed again), the full sign-off and
-  ``--release``, and the project's own checks. ``check-spares`` would now
-  fail on purpose, since two spare outputs drive nets.
+- The sign-off lines are those of the development layout on
+  ``build/spares2``. The trial on release 1.2's layout was built but not
+  signed off.
+- Not run here: the whole sign-off in one run, ``--release``, and the
+  project's own checks. ``check-spares`` would now fail on purpose, since
+  two spare outputs drive nets.
