@@ -153,6 +153,13 @@ same configuration with ``--only frozen,goals,routing`` (out folder
     ERROR goals        5 of 7 items passed, 0 s
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6 router_violations=0
 
+and ``--only drc`` (out folder ``build/trial-dev/signoff-drc``) gave::
+
+    PASS  drc          3 of 3 items passed, 4965 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL sepik_smg_trial (not signed off): 1 passed
+
 The two goals in error are the locked ones on the bench's slot cycles and
 the die area, whose checks were not in the run. The trial's own five goals
 passed (no cell added, removed, resized or moved, 6 nets routed again
@@ -175,8 +182,8 @@ antenna, electrical          pass
 routing                      6 of 6: 0 rule violations, 0 opens of
                              143,856 signal nets, 0 shorts
 goals (the trial's own)      5 of 5
-drc                          not judged: each run that held it was
-                             killed before it ended
+drc                          3 of 3, the SRAMs as black boxes,
+                             density not checked
 ============================ ==========================================
 
 What went wrong on the way
@@ -205,7 +212,8 @@ What went wrong on the way
   electrical and slack had passed, while other sign-off runs shared the
   machine; the second (the run above) was killed during drc and routing;
   two runs of frozen, routing and drc alone ended without a message. The
-  routing and drc lines therefore come from runs of their own.
+  routing and drc lines therefore come from runs of their own, and drc
+  alone took 83 minutes.
 - ``trial_def.py`` was seen to fail on a change whose load pin is not on
   the net (``net u_reg_port.addr_pin\[7\] does not join ... to _107799_
   B1``) and on a scratch DEF with one regular net too many (``the scratch
