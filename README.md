@@ -43,8 +43,9 @@ inverters into a register-file net by wiring alone, with every other net's
 wiring held (`runs/trial-01-metal-only.rst`). The trial routed six nets (the register
 net, two new nets and three tie nets) in under a minute, changed Metal1 to
 Metal4 and Via1 to Via3 only, and sign-off's `frozen` check with
-`base_layers` passed, as did equivalence, timing and LVS. It was made on a
-development layout of the spare stage (run 44), not on release 1.2's.
+`base_layers` passed, as did equivalence, timing, routing, DRC and LVS (in
+separate runs). It was judged on a development layout of the spare stage
+(run 44); on release 1.2's layout it chose the same net and wiring.
 
 **RTL freeze.** The RTL is frozen at commit 51c2862 with `LANES` = 2. The
 outline is a 3:2 die of 3004.32 x 2010.96 um (6.04 mm2, the locked die area
@@ -178,7 +179,7 @@ What is open:
   the core reset, which the interface does not yet define (`tb/README.rst`).
 - The spare stage routed some tie nets over the spares' open outputs, so a
   fix must route those tie nets again with the change, as the metal-only
-  trial did. The trial ran on run 44, not on release 1.2's run 46.
+  trial did.
 - The store band's cells in the overflowing middle of channels A and B are
   up to 544 um from a spare group, since no group goes there.
 
