@@ -17,7 +17,9 @@ if {$stage eq "place"} {
     set_propagated_clock [all_clocks]
     source $::env(SETRC_FILE)
     source flow/extract.tcl
+    # Nothing reads these files again, and each mode's three take 0.9 GB.
     extract_wires $::env(FLOW_DIR)/final_$mode.spef
+    file delete {*}[glob $::env(FLOW_DIR)/final_$mode*.spef]
 }
 
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/${stage}_${mode}_setup.txt

@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 source $::env(SETRC_FILE)
 source flow/extract.tcl
 extract_wires $dir/ir_bist.spef {typ 1.0 slow 1.12}
+file delete {*}[glob $dir/ir_bist*.spef]
 
 # ACTIVITY
 # The dump holds only the BIST window, and the begin and end bound the read

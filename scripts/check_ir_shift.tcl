@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 source $::env(SETRC_FILE)
 source flow/extract.tcl
 extract_wires $dir/ir_shift.spef {typ 1.0 slow 1.12}
+file delete {*}[glob $dir/ir_shift*.spef]
 
 # ACTIVITY
 # The begin and end bound the read to the window, so the values that

@@ -28,6 +28,7 @@ if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
     source flow/extract.tcl
     set capacitance [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
     extract_wires $::env(CHECK_DIR)/skew_$corner.spef [list default $capacitance]
+    file delete {*}[glob $::env(CHECK_DIR)/skew_$corner*.spef]
 } else {
     estimate_parasitics -placement
 }
