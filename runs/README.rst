@@ -199,6 +199,9 @@ Whole sign-off runs
   with every other net's wiring held. Not released.
 - ``signoff-12-release-1-2.rst``: ``signoff --release`` on run 42 (ECO 1),
   and ``make signoff`` from a clean checkout with release 1.2 judged.
+- ``signoff-13-all-releases.rst``: ``make signoff RELEASES="1.0 1.1 1.2"``
+  from a clean checkout of 0d6f6fc; runs 30, 42 and 46 rebuilt and each
+  SIGNOFF PASS under ``--release``, every own check passing.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27

@@ -31,12 +31,20 @@ by the landed repository, so each release names its commit.
   `runs/signoff-12-release-1-2.rst`) rebuilt releases 1.0 and 1.1 bit for
   bit, built the spared layout (run 46) and passed every own check of it
   (15 of 15); its sign-off step was killed for memory by a run beside it,
-  and the same step alone in the same clone ended SIGNOFF PASS under `--release` (30 checks). Release 1.2 is commit 57660db; the commits after it add tests and records. The spares
+  and the same step alone in the same clone ended SIGNOFF PASS under
+  `--release` (30 checks). Release 1.2 is commit 57660db. The commits after
+  it add tests and records, and delete scratch parasitics once they are
+  read, which leaves every layout as it was (sign-off 13). The spares
   are 1,680 cells in 84 groups (1.5% of the cells), each with inverters,
   buffers, NAND2, NOR2, AOI21, OAI21, AOI22, XNOR2, MUX2 and three scan flops
   with asynchronous reset, tied low and unconnected at the outputs, on a 250
   um grid that is four times denser at the register file and the sequencer.
   Every logic cell has a group within 544 um, 95% within 228 um.
+
+`make signoff RELEASES="1.0 1.1 1.2"` from a clean checkout of 0d6f6fc
+(sign-off 13, `runs/signoff-13-all-releases.rst`, 144 minutes) rebuilt all
+three layouts and ended SIGNOFF PASS under `--release` on each, with every
+view and own check passing.
 
 A metal-only trial on the spared layout (not released) put two spare
 inverters into a register-file net by wiring alone, with every other net's
