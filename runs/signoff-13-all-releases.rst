@@ -73,13 +73,29 @@ In sign-off 12 this step was killed for memory and passed only when run
 again alone. Here it passed inside ``make signoff``, so release 1.2 now has
 a clean ``make signoff`` of its own.
 
+Landing check
+-------------
+
+The last landing check stopped at its first step: its machine had 18 GB
+free in the build folder, and ``.ci/run`` asked for 30. A local landing run
+of 0d6f6fc (``.ci/run`` in a fresh clone, 39 minutes, 19 passed) left 14.8
+GB there, 6 GB of it SPEF files that nothing reads again: the finish
+stage's timing report of each mode, check-skew at each corner and the two
+IR checks each wrote three of 292 MB. With those deleted once read
+(e49af58), a landing run held 9.1 GB at most (sampled every 20 s) and
+passed 19 of 19 in 39 minutes. ``.ci/run`` now asks for 12 GB.
+
 Same layouts
 ------------
 
-The landing check of commit e49af58 built release 1.0's flow in another
-clone. Its ``final.def``, ``final.v`` and ``synth.v`` equal this run's byte
-for byte, so deleting the scratch parasitics in that commit did not change
-the layout. The GDS files differ only in their header's date.
+Commit e49af58 deletes scratch parasitics once they are read, in the
+finish stage's timing reports and in three own checks. The landing check of
+e49af58 built release 1.0's flow in another clone, and ``make
+spares-layout`` then built ECO 1 and the spares there. The ``final.def``
+and ``final.v`` of all three layouts, and release 1.0's ``synth.v``, equal
+this run's byte for byte, so the change left every layout as it was. The
+GDS files differ only in the dates of their library and cell records
+(393 records, checked record by record on release 1.0).
 
 Not checked
 -----------
