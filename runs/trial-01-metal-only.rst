@@ -123,8 +123,8 @@ The same targets on release 1.2's spared layout (``SPARES_DIR=build/spares``,
 same six candidates, chose the same net and pair, and routed the six nets
 with the same wire to the hundredth of a micron. They held 143,864 nets, the
 stage took 52 s and the finish stage 202 s, and the flow's timing stayed at
-that layout's -0.006 ns setup and +0.130 ns hold with no marker. That layout
-was not signed off.
+that layout's -0.006 ns setup and +0.130 ns hold with no marker. Its
+sign-off is in the next section.
 
 Sign-off
 --------
@@ -186,6 +186,38 @@ drc                          3 of 3, the SRAMs as black boxes,
                              density not checked
 ============================ ==========================================
 
+Sign-off on release 1.2's layout
+--------------------------------
+
+In the clean clone of sign-off 13 (commit 0d6f6fc, run 46 rebuilt), ``make
+spares-trial-layout`` chose the same net and pair and routed the same six
+nets (the trial stage 38 s, the finish stage 153 s). ``make
+spares-trial-signoff-run`` on it, alone on the machine apart from a landing
+check, ran every check that the target names in one run of 80 minutes::
+
+    PASS  antenna      1 of 1 items passed, 132 s
+    PASS  equiv        6 of 6 items passed, 232 s
+    PASS  frozen       12 of 12 items passed, 472 s
+    PASS  electrical   28 of 28 items passed, 627 s
+    PASS  slack        63 of 63 items passed, 632 s
+    PASS  lvs          11 of 11 items passed, 1271 s
+    PASS  routing      6 of 6 items passed, 2971 s
+    PASS  drc          3 of 3 items passed, 4776 s
+            note: density was not checked
+    figures: wire_length_um=1.0784e+07 period_ns=6.51 setup_slack_ns=0.031169 hold_slack_ns=0.12797
+    SIGNOFF PARTIAL sepik_smg_trial (not signed off): 8 passed
+
+Setup +0.031 ns and hold +0.128 ns are release 1.2's own figures. A run
+with ``--only frozen,goals`` (out folder
+``build/signoff/sepik_smg_trial_goals``) gave::
+
+    PASS  frozen       12 of 12 items passed, 185 s
+    ERROR goals        5 of 7 items passed, 0 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
+
+The trial's own five goals passed, and the two in error are again the
+locked goals on slot cycles and die area, whose checks were not in the run.
+
 What went wrong on the way
 --------------------------
 
@@ -233,9 +265,7 @@ Limits
 - The steps take under a minute on this layout, because the scratch session
   routes six nets. Its held DEF is 232 MB, and the finish stage takes three
   minutes.
-- The sign-off lines are those of the development layout on
-  ``build/spares2``. The trial on release 1.2's layout was built but not
-  signed off.
-- Not run here: the whole sign-off in one run, ``--release``, and the
+- Not run here: the whole sign-off configuration in one run (only the
+  checks that ``spares-trial-signoff-run`` names), ``--release``, and the
   project's own checks. ``check-spares`` would now fail on purpose, since
   two spare outputs drive nets.

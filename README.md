@@ -48,12 +48,14 @@ view and own check passing.
 
 A metal-only trial on the spared layout (not released) put two spare
 inverters into a register-file net by wiring alone, with every other net's
-wiring held (`runs/trial-01-metal-only.rst`). The trial routed six nets (the register
-net, two new nets and three tie nets) in under a minute, changed Metal1 to
-Metal4 and Via1 to Via3 only, and sign-off's `frozen` check with
-`base_layers` passed, as did equivalence, timing, routing, DRC and LVS (in
-separate runs). It was judged on a development layout of the spare stage
-(run 44); on release 1.2's layout it chose the same net and wiring.
+wiring held (`runs/trial-01-metal-only.rst`). The trial routed six nets
+(the register net, two new nets and three tie nets) in under a minute and
+changed Metal1 to Metal4 and Via1 to Via3 only. On release 1.2's layout,
+rebuilt by sign-off 13, one sign-off run of the trial passed `frozen` with
+`base_layers`, equivalence, timing (setup +0.031 ns, hold +0.128 ns),
+electrical, antenna, routing, LVS and DRC (80 minutes), and the trial's own
+goals passed in a second run (no cell added, removed, resized or moved, 6
+nets routed again).
 
 **RTL freeze.** The RTL is frozen at commit 51c2862 with `LANES` = 2. The
 outline is a 3:2 die of 3004.32 x 2010.96 um (6.04 mm2, the locked die area
