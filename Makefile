@@ -137,4 +137,5 @@ clean-flow:
 
 include flow/views.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 -include spares/spares.mk

@@ -207,6 +207,13 @@ Timeslot strobe
 (every 103,680 cycles in normal use). It toggles the timeslot parity and applies
 a pending commit. It has no other effect on the data flow.
 
+The strobe is registered at the pin, and that register is held in reset
+until the core's reset synchronizer releases it. A strobe is dropped when it
+is sampled at the first or the second ``clk`` edge after the release of
+``rst_n``, that is, when it is high in the cycle in which ``rst_n`` rises or
+in the cycle after: the parity does not toggle and a pending commit cannot be
+pending yet. A strobe sampled at the third edge or later acts normally.
+
 Register port
 -------------
 
@@ -217,7 +224,12 @@ after it has seen ``reg_ack`` low. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. ``reg_ack`` and ``reg_rdata`` change only on ``reg_clk``.
 
 Every access acts once, in the ``clk`` domain, when the core takes the request,
-between the rise of ``reg_req`` and the rise of ``reg_ack``.
+between the rise of ``reg_req`` and the rise of ``reg_ack``. The request is
+registered on ``reg_clk`` and then passed through a two-flop synchronizer on
+``clk``. With no metastability, as in simulation, an access acts in the
+``clk`` cycle that begins at the fourth ``clk`` edge after the second
+``reg_clk`` edge at which ``reg_req`` is high; a synchronizer in silicon may
+add one cycle. Its effect shows from the next cycle on.
 
 Registers (word addresses; reserved addresses read 0 and ignore writes; a write
 to a read-only field does nothing; bits not named below read 0):
@@ -271,9 +283,37 @@ bit   name     set when
 3     BIST     a BIST start was refused
 4     FRAME    a beat's est_first did not match its place in the carrier-slot
 5     TAG      a carrier-slot came with a tag of a closed timeslot
+6     STROBE   the core saw a timeslot strobe while STATUS.BIST_RUN was high
+               (release 1.3; reads 0 in earlier releases)
 ===== ======== =================================================================
 
-A FLAGS write and a new event on the same bit in one cycle leave the bit set.
+Each flag is set at the end of the ``clk`` cycle in which the core sees its
+event, and reads 1 from the next cycle on. A FLAGS write and a new event on
+the same bit in one cycle leave the bit set. A FLAGS read that acts in the
+cycle of an event returns the flag as it stood before the event, and the next
+read returns it set.
+
+STROBE tells the host that a timeslot boundary passed during a memory test, so
+that the parity and any pending commit moved while the estimate bus was held
+off. The core sees a strobe in the cycle after the one in which
+``slot_strobe`` is high at the pin. STATUS.BIST_RUN is high from the cycle
+after the one in which an accepted BIST start acts, up to and including the
+last cycle of the clear. So, counted in the cycles in which the core sees the
+strobe:
+
+- a strobe in the cycle in which the accepted start acts does not set STROBE,
+  since the test has not begun; a strobe in the next cycle does;
+- a strobe in the last cycle of the clear sets STROBE, and a strobe in the
+  cycle after it does not;
+- a strobe while no test runs does not set it, also in the cycle of a start
+  that is refused because a carrier-slot is in flight;
+- a clearing write that acts in the cycle of a strobe seen during the test
+  leaves STROBE set, as for the other flags;
+- a core reset during a test clears STROBE with the rest of FLAGS and ends
+  the test, and a strobe after the reset does not set it.
+
+The strobe still toggles the parity and applies a pending commit during a
+test, as at any other time.
 
 Finished carrier-slots
 ----------------------
@@ -317,7 +357,10 @@ reads every word of each estimate buffer once more through its second port. It
 takes at most 3,000 cycles. The block then clears its carrier-slot state and
 starts counting beats afresh, and the memories hold zeros. STATUS.BIST_RUN is
 high from the accepted start to the end of the clear, BIST_DONE and BIST_PASS are
-set at the end, and BIST_FAIL names the failing macros.
+set at the end, and BIST_FAIL names the failing macros. The clear takes one
+cycle. ``est_ready`` is low in the cycle after it and, unless the input holds
+it low for its own reasons, high again from the second cycle after it. A test
+runs for the same number of cycles every time.
 
 Resets of one domain alone
 --------------------------
