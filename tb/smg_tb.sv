@@ -206,6 +206,8 @@ module smg_tb;
   longint first_beat_cycle = -1; // the first beat of the next carrier-slot waits for this edge
   int gap_percent = 0;
   bit noisy = 1'b0;
+  longint strobe_edge = -1; // a strobe sampled at this edge, also together with a first beat
+  int release_strobe = 0;   // the same, counted in edges from the next core reset release
   int strobe_requests = 0;
   int strobes_issued = 0;
   bit release_request = 1'b0;
@@ -423,6 +425,9 @@ module smg_tb;
 
   function automatic void model_strobe();
     bit next_parity = !parity;
+    // the strobe pin register leaves reset two edges after rst_n
+    if (cycle - release_cycle <= 2)
+      return;
     if (window_open)
       window_strobe = 1'b1;
     bind_bank[next_parity] = pending ? commit_bank : bind_bank[parity];
@@ -693,12 +698,19 @@ module smg_tb;
       rst_n = 1'b1;
       release_request = 1'b0;
       release_cycle = cycle;
+      if (release_strobe > 0)
+        strobe_edge = cycle + release_strobe;
+      release_strobe = 0;
     end
 
     hold = est_valid && !est_taken && rst_n;
     strobe_now = 1'b0;
     if (slot_strobe) begin
       slot_strobe = 1'b0;
+    end else if (rst_n && cycle + 1 == strobe_edge) begin
+      slot_strobe = 1'b1;
+      strobe_edge = -1;
+      strobes_issued++;
     end else if (strobe_requests > 0 && rst_n && !(hold && source_beat == 0)) begin
       slot_strobe = 1'b1;
       strobe_now = 1'b1;
@@ -1345,7 +1357,53 @@ module smg_tb;
         expect_flags(6'h00);
       end
     end
+
+    // clearing write against a new FLAGS.FRAME
+    use_table(3, tag);
+    gap_percent = 0;
+    gram_ready_percent = 100;
+    resp_ready_percent = 100;
+    for (int offset = -1; offset <= 1; offset++)
+      frame_clear_point(offset);
     final_checks();
+  endtask
+
+  // A write clearing FLAGS.FRAME, with the flag's event, a beat 0 without est_first, seen by the
+  // core `offset` cycles after the cycle in which the write acts. The beat is taken at the pins a
+  // cycle earlier. An event in the write's cycle or later leaves the flag set.
+  task automatic frame_clear_point(int offset);
+    int id;
+    int edges;
+    longint raise_cycle;
+    longint act_cycle;
+    bit [31:0] value;
+    drain();
+    id = slots_started;
+    start_hold = 1'b1;
+    send(10 + id % 2, parity, NO_FIRST);
+    @(negedge reg_clk);
+    while (reg_ack) @(negedge reg_clk);
+    plan_acting(3, edges, raise_cycle, act_cycle);
+    first_beat_cycle = act_cycle + offset;
+    start_hold = 1'b0;
+    raise_planned(edges, raise_cycle, 1'b1, ADDR_FLAGS, 32'h10);
+    await_ack(value);
+    drop_request();
+    judge_write(ADDR_FLAGS, 32'h10);
+    wait_started(id + 1);
+    first_beat_cycle = -1;
+    if (slot_start_cycle[id] != act_cycle + offset)
+      fail($sformatf("bench error: beat 0 taken at edge %0d, planned for %0d", slot_start_cycle[id], act_cycle + offset));
+    flags[FLAG_FRAME] = offset >= 0;
+    flags_unknown[FLAG_FRAME] = 1'b0;
+    read_register(ADDR_FLAGS, value);
+    note($sformatf("clear of FLAGS.FRAME acting in cycle %0d, event seen in cycle %0d: FRAME reads %0b", act_cycle,
+                   act_cycle + offset, value[FLAG_FRAME]));
+    if (value[FLAG_FRAME] != (offset >= 0))
+      fail($sformatf("FLAGS.FRAME reads %0b after a clearing write that acts %0d cycles after the core sees the event, expected %0b",
+                     value[FLAG_FRAME], -offset, offset >= 0));
+    drain();
+    clear_flags();
   endtask
 
   // TEST: CODE BANKS
@@ -1518,6 +1576,56 @@ module smg_tb;
     clear_flags();
     gap_percent = 0;
     final_checks();
+
+    // strobe one cycle before, with and one cycle after the first beat of the next timeslot
+    for (int offset = -1; offset <= 1; offset++)
+      strobe_beat_point(offset);
+    final_checks();
+  endtask
+
+  // A carrier-slot tagged with the next parity while a commit of the other bank is pending, with
+  // the strobe taken at the pins `offset` cycles after its first beat. The strobe acts first when
+  // the core sees both in one cycle, so the carrier-slot then runs on the committed bank with no
+  // flag. A strobe one cycle later leaves the beat in a closed timeslot, which sets FLAGS.TAG, and
+  // the carrier-slot keeps the old binding.
+  task automatic strobe_beat_point(int offset);
+    bit current;
+    bit next_tag;
+    int id;
+    longint beat_edge;
+    drain();
+    while (pending || bind_bank[0] != bind_bank[1])
+      strobe();
+    current = bind_bank[parity];
+    wait_free(!current);
+    load_table(!current, table_in_bank(current) == 3 ? 6 : 3);
+    commit();
+
+    // a carrier-slot of the open timeslot closes the previous one
+    send(2 + slots_started % 8, parity);
+    drain();
+    next_tag = !parity;
+    id = slots_started;
+    start_hold = 1'b1;
+    send(2 + id % 8, next_tag);
+    wait_cycles(2);
+    beat_edge = cycle + 4;
+    first_beat_cycle = beat_edge;
+    strobe_edge = beat_edge + offset;
+    start_hold = 1'b0;
+    wait_started(id + 1);
+    wait_cycles(2);
+    first_beat_cycle = -1;
+    if (slot_start_cycle[id] != beat_edge || strobe_edge >= 0)
+      fail($sformatf("bench error: first beat taken at edge %0d, planned for %0d", slot_start_cycle[id], beat_edge));
+    if (slot_bank[id] != (offset > 0 ? current : !current))
+      fail("bench error: the model bound the carrier-slot to the wrong bank");
+    note($sformatf("strobe %0d cycles after a first beat tagged %0b: carrier-slot %0d on bank %0d", offset, next_tag, id,
+                   slot_bank[id]));
+    drain();
+    expect_flags(offset > 0 ? 6'h20 : 6'h00);
+    clear_flags();
+    check_status();
   endtask
 
   // TEST: CORE RESET
@@ -1628,6 +1736,23 @@ module smg_tb;
     send(10, tag);
     send(11, tag);
     final_checks();
+
+    // strobes at the first, second and third edge after the release
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      core_reset_assert();
+      wait_cycles(10);
+      release_strobe = edge_number;
+      core_reset_release();
+      wait_cycles(4);
+      if (strobe_edge >= 0)
+        fail("bench error: the strobe after the release was not placed");
+      read_register(ADDR_STATUS, value);
+      note($sformatf("strobe sampled at edge %0d after the core reset release: STATUS.PARITY %0b", edge_number, value[0]));
+      if (value[0] != (edge_number == 3))
+        fail($sformatf("STATUS.PARITY is %0b after a strobe sampled at edge %0d after the core reset release, expected %0b",
+                       value[0], edge_number, edge_number == 3));
+    end
+    check_flags();
   endtask
 
   // TEST: REGISTER-PORT RESET
@@ -1830,6 +1955,39 @@ module smg_tb;
       end
     end
     fail("bench error: no falling reg_clk edge at the wanted phase");
+    finish_run();
+  endtask
+
+  // Picks the falling reg_clk edge for a request, at least `lead` cycles ahead, whose second
+  // rising reg_clk edge with reg_req high lies 1 ns or more from every clk edge, and returns
+  // the cycle in which the access acts, the one that begins at the fourth clk edge after that
+  // reg_clk edge. The raising edge itself keeps 0.5 ns from clk edges, so the bench counts its
+  // cycle without a race.
+  task automatic plan_acting(int lead, output int edges, output longint raise_cycle, output longint act_cycle);
+    realtime now = $realtime;
+    realtime last_edge = edge_time;
+    longint last_cycle = cycle;
+    if (reg_shift != 0.0)
+      fail("bench error: an access planned across a reg_clk shift");
+    if (now - last_edge > clk_period - 0.01) begin
+      last_edge += clk_period;
+      last_cycle++;
+    end
+    for (edges = 1; edges <= 64; edges++) begin
+      realtime raise_time = now + edges * reg_period - last_edge;
+      realtime level_time = raise_time + 1.5 * reg_period;
+      longint raise_rises = longint'($floor(raise_time / clk_period));
+      longint level_rises = longint'($floor(level_time / clk_period));
+      realtime raise_margin = raise_time - raise_rises * clk_period;
+      realtime level_margin = level_time - level_rises * clk_period;
+      if (raise_margin >= 0.5 && clk_period - raise_margin >= 0.5 && level_margin >= 1.0 && clk_period - level_margin >= 1.0
+          && raise_rises >= lead) begin
+        raise_cycle = last_cycle + raise_rises;
+        act_cycle = last_cycle + level_rises + 4;
+        return;
+      end
+    end
+    fail("bench error: no falling reg_clk edge clear of the clk edges");
     finish_run();
   endtask
 
