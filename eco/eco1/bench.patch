@@ -1,8 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 148c199..4677bde 100644
+index f6a686b..d29719f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -22,12 +22,16 @@ How a run judges
+@@ -22,6 +22,10 @@ How a run judges
    ``reg_req`` and the rise of ``reg_ack``. For each access we keep every value
    that STATUS and FLAGS pass through in that window, and every busy state of
    the bank written. A read must match one of them, bit by bit.
@@ -13,6 +13,9 @@ index 148c199..4677bde 100644
  - A write whose outcome the window leaves open (a strobe, a core reset or a
    bank freed inside it) is settled by reading the register or STATUS back.
    Either outcome the interface allows is accepted, and nothing else.
+@@ -34,8 +38,8 @@ How a run judges
+ - The model drops a strobe sampled at the first or second clk edge after the
+   release of ``rst_n``.
  - Only the documented fields are compared: STATUS bits 8:0, FLAGS bits 5:0,
 -  BIST_FAIL bits 23:0, WINDOW bits 6:0 and COUNT bits 4:0. ID, CONTROL, CODE
 -  and reserved addresses are compared in full.
@@ -21,7 +24,7 @@ index 148c199..4677bde 100644
  
  Checked in every cycle of every run:
  
-@@ -150,6 +154,40 @@ Runs
+@@ -173,6 +177,40 @@ Runs
         one offset and taken from the next on (11 cycles after the request at
         6.51 ns). Every carrier-slot correct.
       - R6, S3
@@ -59,23 +62,23 @@ index 148c199..4677bde 100644
 +       ``NETLIST`` defined), then three carrier-slots run on t03.
 +     - SLOTS reads 65,534, 65,535, 0 and 1.
 +     -
- 
- Vectors
- -------
-@@ -170,6 +208,11 @@ Not checked
+    * - ``test=strobe_flag``, release 1.3
+      - A carrier-slot on t03 without ``est_first`` on beat 0 and one with a
+        stale tag, then four memory tests from idle. Strobes seen by the core
+@@ -216,6 +254,11 @@ Not checked
+   BIST_FAIL = 0 and BIST_PASS = 1 are seen.
+ - That the memories hold zeros after the test, and the order of COMMIT and
    BIST_START written together (both are seen to act).
- - A strobe in the same cycle as a first beat, which the interface leaves open.
-   The bench moves the strobe by a cycle instead.
 +- The cycle in which an access acts, which no port shows. ``test=slots``
 +  takes it from writes that meet a first beat and commits that meet a strobe,
 +  and assumes that a read raised at the same phase acts in the same cycle.
 +- The SLOTS wrap in sign-off's runs. It would take 65,536 carrier-slots, so
 +  only ``slots_wrap_tb`` sees it, from a forced count.
- - The exact cycle of a FLAGS clear that meets a new event.
- - A strobe in the first two clk cycles after the core reset is released. The
-   interface does not say whether it acts, and the RTL drops it.
+ - The outputs of the virus carrier-slots still in flight when the run stops
+   (three of five at two lanes), and the data of the carrier-slot that runs on
+   the reset bank in ``test=core_reset``.
 diff --git a/tb/smg_tb.sv b/tb/smg_tb.sv
-index d95279c..8056fd7 100644
+index 2139268..65c543c 100644
 --- a/tb/smg_tb.sv
 +++ b/tb/smg_tb.sv
 @@ -14,6 +14,7 @@ module smg_tb;
@@ -130,7 +133,7 @@ index d95279c..8056fd7 100644
    // CARRIER-SLOTS IN FLIGHT
    int slots_started = 0;
    int slots_retired = 0;
-@@ -209,6 +226,7 @@ module smg_tb;
+@@ -211,6 +228,7 @@ module smg_tb;
    int strobe_requests = 0;
    int strobes_issued = 0;
    bit release_request = 1'b0;
@@ -138,7 +141,7 @@ index d95279c..8056fd7 100644
  
    // OUTPUT BACKPRESSURE
    int gram_ready_percent = 100;
-@@ -217,6 +235,15 @@ module smg_tb;
+@@ -219,6 +237,15 @@ module smg_tb;
    int resp_stall = 0;
    int stall_percent = 0;
  
@@ -154,7 +157,7 @@ index d95279c..8056fd7 100644
    // REGISTER PORT MONITOR
    bit window_open = 1'b0;
    bit window_reset = 1'b0;
-@@ -231,6 +258,9 @@ module smg_tb;
+@@ -233,6 +260,9 @@ module smg_tb;
    bit [5:0] window_flags_can1 = '0;
    bit [5:0] window_flag_events = '0;
    bit [31:0] window_open_value = '0;
@@ -164,7 +167,7 @@ index d95279c..8056fd7 100644
    longint window_start = 0;
    longint window_end = 0;
    int commit_outcome = ACTED;
-@@ -399,6 +429,9 @@ module smg_tb;
+@@ -401,6 +431,9 @@ module smg_tb;
      bist_done = 1'b0;
      bist_pass = 1'b0;
      bist_settle = 0;
@@ -174,7 +177,7 @@ index d95279c..8056fd7 100644
      for (int b = 0; b < 2; b++) begin
        inflight_bank[b] = 0;
        for (int i = 0; i < TABLE_WORDS; i++)
-@@ -432,10 +465,18 @@ module smg_tb;
+@@ -437,10 +470,18 @@ module smg_tb;
    endfunction
  
    // register monitor window, sampled once per clk cycle
@@ -194,7 +197,7 @@ index d95279c..8056fd7 100644
      window_status_can1 |= status | unsure;
      window_status_can0 |= ~status | unsure;
      window_flags_can1 |= flags | flags_unknown;
-@@ -482,6 +523,7 @@ module smg_tb;
+@@ -487,6 +528,7 @@ module smg_tb;
    function automatic void retire_slots();
      while (slots_retired < slots_started && slot_gram_done[slots_retired] && slot_resp_done[slots_retired]) begin
        slot_done_cycle[slots_retired] = cycle;
@@ -202,7 +205,7 @@ index d95279c..8056fd7 100644
        inflight_total--;
        inflight_bank[slot_bank[slots_retired]]--;
        slots_retired++;
-@@ -616,8 +658,10 @@ module smg_tb;
+@@ -621,8 +663,10 @@ module smg_tb;
        end else begin
          if (cycle == release_cycle + 1 && est_ready)
            fail("est_ready is high in the first cycle after the core reset release");
@@ -214,7 +217,7 @@ index d95279c..8056fd7 100644
          if (bist_settle > 0)
            bist_settle--;
  
-@@ -627,8 +671,10 @@ module smg_tb;
+@@ -632,8 +676,10 @@ module smg_tb;
          if (resp_hold && (!resp_valid || resp_data !== resp_held_data || resp_last !== resp_held_last))
            fail("response beat changed or withdrawn before it was taken");
  
@@ -226,7 +229,7 @@ index d95279c..8056fd7 100644
  
          // memory test ends when est_ready rises again
          if (bist_running && est_ready) begin
-@@ -704,6 +750,11 @@ module smg_tb;
+@@ -716,6 +762,11 @@ module smg_tb;
        strobe_now = 1'b1;
        strobe_requests--;
        strobes_issued++;
@@ -238,7 +241,7 @@ index d95279c..8056fd7 100644
      end
  
      if (!hold) begin
-@@ -756,6 +807,11 @@ module smg_tb;
+@@ -768,6 +819,11 @@ module smg_tb;
          resp_stall = 1 + random_below(60);
        resp_ready = random_below(100) < resp_ready_percent;
      end
@@ -250,7 +253,7 @@ index d95279c..8056fd7 100644
    end
  
    // CLOCK GENERATORS
-@@ -818,6 +874,14 @@ module smg_tb;
+@@ -830,6 +886,14 @@ module smg_tb;
        port_reset_seen = 1'b0;
    end
  
@@ -265,7 +268,7 @@ index d95279c..8056fd7 100644
    always @(reg_ack or reg_rdata) begin
      if (checks_on && $realtime != reg_rise_time && $realtime != port_reset_time)
        fail("reg_ack or reg_rdata changed away from a reg_clk edge");
-@@ -837,10 +901,12 @@ module smg_tb;
+@@ -849,10 +913,12 @@ module smg_tb;
      window_flags_can1 = '0;
      window_flag_events = '0;
      window_open_value = is_code_register(address) ? bank_regs[address[7]][int'(address[5:0])] : '0;
@@ -279,7 +282,7 @@ index d95279c..8056fd7 100644
    endtask
  
    // The host drives on the falling reg_clk edge and raises a request only once it has
-@@ -922,6 +988,17 @@ module smg_tb;
+@@ -934,6 +1000,17 @@ module smg_tb;
      end else if (address == ADDR_BIST_FAIL) begin
        if (value[23:0] != 0)
          fail($sformatf("BIST_FAIL read %06h", value[23:0]));
@@ -297,7 +300,7 @@ index d95279c..8056fd7 100644
      end else if (is_code_register(address)) begin
        bit [31:0] mask = code_field_mask(address);
        expected = bank_regs[address[7]][int'(address[5:0])];
-@@ -1743,7 +1820,7 @@ module smg_tb;
+@@ -1868,7 +1945,7 @@ module smg_tb;
    endtask
  
    task automatic test_regs();
@@ -306,7 +309,7 @@ index d95279c..8056fd7 100644
      cycle_limit = 150000;
      read_id();
      check_status();
-@@ -1772,6 +1849,7 @@ module smg_tb;
+@@ -1897,6 +1974,7 @@ module smg_tb;
      write_register(ADDR_ID, 32'h0);
      write_register(ADDR_STATUS, 32'hFFFF_FFFF);
      write_register(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
@@ -314,7 +317,7 @@ index d95279c..8056fd7 100644
      sweep_reads();
  
      // FLAGS: each bit set by its event and cleared only by writing 1 to it
-@@ -1951,6 +2029,419 @@ module smg_tb;
+@@ -2109,6 +2187,419 @@ module smg_tb;
      read_check(ADDR_BIST_FAIL);
    endtask
  
@@ -734,7 +737,7 @@ index d95279c..8056fd7 100644
    // TEST: MEMORY BIST
    task automatic test_bist();
      bit [31:0] value;
-@@ -2042,6 +2533,7 @@ module smg_tb;
+@@ -2200,6 +2691,7 @@ module smg_tb;
        "regs": test_regs();
        "bist": test_bist();
        "bist_start": test_bist_start();
