@@ -6,7 +6,7 @@ ECO2_SRC = $(ECO2_DIR)/src
 ECO2_FLOW = $(ECO2_DIR)/flow
 ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
 
-.PHONY: eco2-src eco2-synth eco2-model-test eco2-function
+.PHONY: eco2-src eco2-synth eco2-model-test eco2-function eco2-terms
 
 eco2-src:
 	@rm -rf $(ECO2_SRC).next && mkdir -p $(ECO2_SRC).next
@@ -31,3 +31,108 @@ eco2-model-test: eco2-src
 # checks.
 eco2-function: eco2-src
 	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,mutants --out build/signoff/$(TOP)_eco2_function
+
+# DECODE TERMS
+# Nets of release 1.2's netlist that already carry a term of the change, by
+# simulation signatures (eco/eco2/terms.txt). The patch table names the nets
+# it takes from this list.
+eco2-terms:
+	@mkdir -p $(ECO2_FLOW)/reports
+	cd eco && $(PYTHON) find_nets.py --netlist ../$(SPARES_FLOW)/final.v --liberty $(ECO1_LIBERTY) \
+	  --terms eco2/terms.txt --out ../$(ECO2_FLOW)/reports/eco2_terms.txt
+
+# METAL-ONLY LAYOUT
+# The patch table moves pins of spare cells, and of the two cells whose
+# inputs change, onto nets. Every net that gains or loses a pin, and every
+# net wired over a spare output that gains one, is routed again in a scratch
+# session with all other nets held as special wiring, as in the metal-only
+# trial (runs/trial-01-metal-only.rst). Those nets must be wired on
+# ECO2_TOP_LAYER and below, and the new wires keep to the same layers.
+ECO2_TOP_LAYER = Metal4
+ECO2_INPUTS = $(SPARES_FLOW)/final.odb $(SPARES_FLOW)/final.def $(SPARES_FLOW)/floorplan.json eco/eco2.mk eco/eco2/patch.txt \
+  eco/metal_nets.tcl eco/metal_def.py eco/metal_read.tcl spares/trial_def.py spares/trial_route.tcl flow/settings.mk
+ECO2_ROUTE_FILES = TRIAL_HELD=$(FLOW_DIR)/eco2_held.def TRIAL_ROUTED=$(FLOW_DIR)/eco2_routed.def TRIAL_TOP_LAYER=$(ECO2_TOP_LAYER)
+
+.PHONY: eco2 eco2-layout
+
+# Runs inside the ECO's own flow folder, as FINISH_FROM of the finish stage.
+eco2:
+	$(call stage,eco2,$(ECO2_INPUTS),cp $(SPARES_FLOW)/floorplan.json $(FLOW_DIR)/ \
+	  && ECO_START=$(SPARES_FLOW)/final.odb ECO_PATCH=eco/eco2/patch.txt ECO_NEW_NETS=eco2_ ECO_TOP_LAYER=$(ECO2_TOP_LAYER) \
+	    ECO_CHANGE=$(FLOW_DIR)/eco2_change.txt $(PNR_RUN) eco/metal_nets.tcl \
+	  && $(PYTHON) eco/metal_def.py --start $(SPARES_FLOW)/final.def --lef $(TECH_LEF) --change $(FLOW_DIR)/eco2_change.txt \
+	    --patched $(FLOW_DIR)/eco2_patched.def --held $(FLOW_DIR)/eco2_held.def --summary $(FLOW_DIR)/eco2_hold.json \
+	  && $(ECO2_ROUTE_FILES) $(PNR_RUN) spares/trial_route.tcl \
+	  && $(PYTHON) spares/trial_def.py splice --patched $(FLOW_DIR)/eco2_patched.def --routed $(FLOW_DIR)/eco2_routed.def \
+	    --lef $(TECH_LEF) --summary $(FLOW_DIR)/eco2_hold.json --out $(FLOW_DIR)/eco2.def --report $(FLOW_DIR)/reports/eco2_wires.txt \
+	  && ECO_DEF=$(FLOW_DIR)/eco2.def ECO_CHANGE=$(FLOW_DIR)/eco2_change.txt ECO_ODB=$(FLOW_DIR)/eco2.odb $(PNR_RUN) eco/metal_read.tcl)
+
+# Release 1.2's layout is built if it is not, and only read here.
+eco2-layout: spares-layout eco2-synth
+	@$(MAKE) --no-print-directory finish FLOW_DIR=$(ECO2_FLOW) FINISH_FROM=eco2 RTL_FILES="$(ECO2_RTL_FILES)"
+
+# VIEWS, SIGN-OFF AND CHECKS
+# As for the releases before it, on the metal-only layout, with ECO 2's
+# patched copy for every check that runs a bench. The chains must be release
+# 1.2's but for the STROBE register's place (eco/eco2/scan_insert.txt).
+ECO2_VARS = FLOW_DIR=$(ECO2_FLOW) CHECK_DIR=$(ECO2_DIR)/checks EQUIV_DIR=$(ECO2_DIR)/equiv \
+  RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES=$(ECO2_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO2_DESIGN) \
+  IR_DIR=build/signoff/$(TOP)_eco2/ir SCAN_SAME_AS=$(SPARES_FLOW)/final.v SCAN_INSERT=eco/eco2/scan_insert.txt
+ECO2_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-eco2-floorplan check-eco2-scan-faults \
+  check-eco2-strobe-netlist check-eco2-strobe-old
+
+.PHONY: eco2-views eco2-signoff-run eco2-checks check-eco2-floorplan check-eco2-scan-faults
+
+eco2-views: eco2-src
+	@$(MAKE) --no-print-directory views $(ECO2_VARS)
+
+eco2-signoff-run: eco2-src
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+eco2-checks: eco2-src
+	@passed=0; failed=0; \
+	for check in $(ECO2_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO2_VARS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco2-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+check-eco2-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(ECO2_FLOW)/final.def --netlist $(ECO1_FLOW)/synth.v
+
+# SCAN FAULT RUN
+# check-scan must fail on a copy of the layout's netlist in which two
+# neighbours of another chain have swapped places as well.
+ECO2_SCAN_FAULT_DIR = $(ECO2_DIR)/scan_fault
+
+check-eco2-scan-faults:
+	@mkdir -p $(ECO2_SCAN_FAULT_DIR)
+	@CHECK_DB=$(ECO2_FLOW)/final.odb CHECK_NETLIST=$(ECO2_SCAN_FAULT_DIR)/final.v $(PNR_RUN) scripts/write_netlist.tcl \
+	  > $(ECO2_SCAN_FAULT_DIR)/netlist.log 2>&1 || { echo "check-eco2-scan-faults: FAIL, no netlist"; exit 1; }
+	@$(PYTHON) eco/scan_doctor.py $(ECO2_SCAN_FAULT_DIR)/final.v $(ECO2_SCAN_FAULT_DIR)/swapped.v --keep $$(tail -1 eco/eco2/scan_insert.txt)
+	@log=$(ECO2_SCAN_FAULT_DIR)/check.log; \
+	if $(PYTHON) scripts/check_scan.py $(ECO2_SCAN_FAULT_DIR)/swapped.v --work $(ECO2_SCAN_FAULT_DIR) \
+	    --same-as $(SPARES_FLOW)/final.v --insert eco/eco2/scan_insert.txt --sim true > $$log 2>&1; then \
+	  echo "check-eco2-scan-faults: FAIL, check-scan passed on the swapped copy"; exit 1; \
+	elif grep -Eq "^check-scan: FAIL, (2 chains differ|chain [0-9]+ is not that of)" $$log; then \
+	  echo "check-eco2-scan-faults: check-scan fails on the swapped copy"; cat $$log; \
+	else \
+	  echo "check-eco2-scan-faults: FAIL, check-scan did not report the second change, see $$log"; exit 1; \
+	fi
+-include eco/eco2_bench.mk
+
+# TIMING AT THE CHANGE
+# Setup, hold, recovery and removal at the STROBE register and at the read
+# data register whose input changed, in every mode.
+ECO2_PATH_PINS = spare_017_flop_3/D spare_017_flop_3/SCD spare_017_flop_3/RESET_B \
+  u_reg_file.core_rdata[6]$$_DFFE_PP_/D u_code_bank.window[0][4][2]$$_DFFE_PP0P_/SCD
+
+.PHONY: eco2-paths
+
+eco2-paths:
+	@rm -f $(ECO2_FLOW)/reports/eco2_paths.txt
+	@for mode_name in $(MODES); do \
+	  FLOW_DIR=$(ECO2_FLOW) MODE=$$mode_name PATHS_REPORT=$(ECO2_FLOW)/reports/eco2_paths.txt PATHS_PINS='$(ECO2_PATH_PINS)' \
+	    $(SIGNOFF_LIBS) $(PNR_RUN) eco/metal_paths.tcl > $(ECO2_FLOW)/logs/eco2_paths_$$mode_name.log 2>&1 \
+	    || { echo "eco2-paths: FAIL in $$mode_name, see $(ECO2_FLOW)/logs/eco2_paths_$$mode_name.log"; exit 1; }; \
+	done
+	@grep -E "^MODE|setup .* hold" $(ECO2_FLOW)/reports/eco2_paths.txt

@@ -15,6 +15,10 @@ CONNECTION = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 
 
+def plain(name):
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
 def fail(message):
     print(f"check-scan: FAIL, {message}")
     sys.exit(1)
@@ -86,7 +90,19 @@ def main():
     parser.add_argument("--sim", default="", help="simulator command line up to the plusargs")
     parser.add_argument("--work", required=True)
     parser.add_argument("--same-as", help="netlist whose chains must be these, flop for flop")
+    parser.add_argument("--insert", help="with --same-as, a file naming the one change allowed: "
+                        "a flop that shifts in between two neighbours, as 'FLOP AFTER BEFORE'")
     args = parser.parse_args()
+    if args.insert:
+        if not args.same_as:
+            fail("--insert needs --same-as")
+        try:
+            words = [line.split() for line in open(args.insert) if line.split() and not line.startswith("#")]
+        except OSError as error:
+            fail(f"cannot read {args.insert}: {error}")
+        if len(words) != 1 or len(words[0]) != 3:
+            fail(f"{args.insert} must hold one line 'FLOP AFTER BEFORE'")
+        args.insert = words[0]
 
     try:
         drivers, aliases, flops = read_netlist(args.netlist)
@@ -99,7 +115,8 @@ def main():
     # Spare flops (spare_*) stay off every chain until a fix uses them.
     chains = trace_all(drivers, aliases)
     on_chains = {name for names, _ in chains.values() for name in names}
-    spares = {name for name in flops if name.lstrip("\\").startswith("spare_")}
+    inserted = plain(args.insert[0]) if args.insert else None
+    spares = {name for name in flops if plain(name).startswith("spare_") and plain(name) != inserted}
     if on_chains & spares:
         fail(f"spare flops on a chain: {', '.join(sorted(on_chains & spares)[:5])}")
     stitched = len(on_chains)
@@ -112,9 +129,28 @@ def main():
             fail(f"cannot read the netlist {args.same_as}: {error}")
         before = trace_all(other_drivers, other_aliases)
         changed = [chain for chain in range(CHAINS) if before[chain][0] != chains[chain][0]]
-        if changed:
-            fail(f"chains {changed} differ from those of {args.same_as}")
-        print(f"chains equal to those of {args.same_as}, flop for flop")
+        if args.insert:
+            # Chains run from scan_out back to scan_in here, so BEFORE comes
+            # first, then the inserted flop, then AFTER.
+            flop, after, before_flop = (plain(name) for name in args.insert)
+            if len(changed) != 1:
+                fail(f"{len(changed)} chains differ from those of {args.same_as} ({changed}), and only the insertion of {flop} is allowed")
+            chain = changed[0]
+            old = [plain(name) for name in before[chain][0]]
+            new = [plain(name) for name in chains[chain][0]]
+            expected = None
+            for index in range(len(old) - 1):
+                if old[index] == before_flop and old[index + 1] == after:
+                    expected = old[:index + 1] + [flop] + old[index + 1:]
+            if expected is None:
+                fail(f"{after} and {before_flop} are not neighbours on chain {chain} of {args.same_as}")
+            if new != expected:
+                fail(f"chain {chain} is not that of {args.same_as} with {flop} between {after} and {before_flop}")
+            print(f"chains equal to those of {args.same_as}, flop for flop, but for {flop} between {after} and {before_flop} on chain {chain}")
+        else:
+            if changed:
+                fail(f"chains {changed} differ from those of {args.same_as}")
+            print(f"chains equal to those of {args.same_as}, flop for flop")
     chains = {chain: (len(names), inverted) for chain, (names, inverted) in chains.items()}
 
     # SHIFT

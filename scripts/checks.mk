@@ -37,11 +37,12 @@ endef
 
 # SCAN SHIFT
 # SCAN_SAME_AS names a netlist whose chains this layout must keep, flop for
-# flop, as after a change that must leave the chains alone.
+# flop, as after a change that must leave the chains alone. SCAN_INSERT
+# (flop, after, before) names the one flop that a change may add to them.
 check-scan:
 	$(call write_netlist,check-scan)
 	@printf '%s\n' $(CELL_MODELS) $(CHECK_NETLIST) tests/scan/scan_tb.sv > $(CHECK_DIR)/scan.f
-	@$(PYTHON) scripts/check_scan.py $(CHECK_NETLIST) --work $(CHECK_DIR) $(if $(SCAN_SAME_AS),--same-as $(SCAN_SAME_AS)) \
+	@$(PYTHON) scripts/check_scan.py $(CHECK_NETLIST) --work $(CHECK_DIR) $(if $(SCAN_SAME_AS),--same-as $(SCAN_SAME_AS)) $(if $(SCAN_INSERT),--insert $(SCAN_INSERT)) \
 	  --sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/scan.f,scan_tb)'
 
 # RESET AND X

@@ -81,3 +81,40 @@ to = ["u_reg_port.reg_rdata"]
 reason = "held read data, loaded on the synchronized acknowledge level"
 
 # SPARES
+# ECO 2
+# FLAGS.STROBE is made from spare cells of release 1.2 by metal alone
+# (eco/eco2/patch.txt). Every cell keeps its master and place, fill included.
+# The nets routed again were wired on Metal4 and below, and the new wires keep
+# to the same layers, so the layers from Via4 up keep every shape.
+[frozen]
+start = "$start/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only ECO on release 1.2's spare cells"
+# The STROBE register is a spare flop that joins a leaf of the clk tree, so
+# the tree gains one sink. Its cells and places stay.
+except = ["spare_017_flop_3"]
+
+# No cell is added, removed, resized or moved. The nets routed again are the
+# patch's own (13 that gain or lose a pin and 11 new ones), the 16 tie nets
+# that lose a pin of a used spare, and the 2 neighbours whose wires lay over a
+# spare output that gains a net: 42 in the trial build of the stage.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 42
