@@ -136,3 +136,48 @@ eco2-paths:
 	    || { echo "eco2-paths: FAIL in $$mode_name, see $(ECO2_FLOW)/logs/eco2_paths_$$mode_name.log"; exit 1; }; \
 	done
 	@grep -E "^MODE|setup .* hold" $(ECO2_FLOW)/reports/eco2_paths.txt
+
+# MASK LIST
+# The layers in which release 1.3's GDS differs from release 1.2's, with the
+# changed shapes on each, for the hand-off. The generator must fail on a pair
+# that differs in placed cells: release 1.1's GDS against release 1.2's.
+ECO2_MASK_LIST = doc/masks_release_1_3.txt
+
+.PHONY: eco2-mask-list check-eco2-mask-list-fault
+
+eco2-mask-list:
+	$(KLAYOUT_PYTHON) eco/mask_list.py $(SPARES_FLOW)/final.gds $(ECO2_FLOW)/final.gds --out $(ECO2_MASK_LIST)
+
+check-eco2-mask-list-fault:
+	@mkdir -p $(ECO2_DIR)/mask_fault
+	@log=$(ECO2_DIR)/mask_fault/mask_list.log; \
+	if $(KLAYOUT_PYTHON) eco/mask_list.py $(ECO1_FLOW)/final.gds $(SPARES_FLOW)/final.gds --out $(ECO2_DIR)/mask_fault/list.txt > $$log 2>&1; then \
+	  echo "check-eco2-mask-list-fault: FAIL, the mask list passed release 1.1 against release 1.2"; exit 1; \
+	elif grep -q "^mask-list: FAIL, the top cell places other cells" $$log; then \
+	  echo "check-eco2-mask-list-fault: the mask list fails on release 1.1 against release 1.2"; grep "^mask-list: FAIL" $$log; \
+	else \
+	  echo "check-eco2-mask-list-fault: FAIL, no report of the added cells, see $$log"; exit 1; \
+	fi
+
+# PICTURE OF THE PATCH
+# From the spare at the read data register (x 50 um) to the STROBE
+# register's group (x 480 um), between the BIST decode (y 890 um) and the
+# group's top (y 1,120 um).
+ECO2_PICTURE = runs/images/eco2-patch-region.png
+ECO2_PICTURE_AREA = 30 870 500 1130
+
+.PHONY: eco2-picture
+
+eco2-picture:
+	@PICTURE_DEF=$(ECO2_FLOW)/final.def PICTURE_CHANGE=$(ECO2_FLOW)/eco2_change.txt PICTURE_AREA="$(ECO2_PICTURE_AREA)" \
+	  PICTURE_PIXELS=700 PICTURE_FILE=$(ECO2_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) eco/patch_picture.tcl > $(ECO2_FLOW)/logs/patch_picture.log 2>&1 || { tail -5 $(ECO2_FLOW)/logs/patch_picture.log; exit 1; }
+	@echo "eco2-picture: wrote $(ECO2_PICTURE)"
+
+# SPARES LEFT
+# Unused spare cells by kind in the groups over the register file and the
+# sequencer (the dense box of spares/spares.mk).
+.PHONY: eco2-spares-left
+
+eco2-spares-left:
+	$(PYTHON) eco/spares_left.py $(ECO2_FLOW)/final.def --box $(SPARES_DENSE_BOXES)
