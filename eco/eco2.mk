@@ -79,7 +79,7 @@ ECO2_VARS = FLOW_DIR=$(ECO2_FLOW) CHECK_DIR=$(ECO2_DIR)/checks EQUIV_DIR=$(ECO2_
   RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES=$(ECO2_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO2_DESIGN) \
   IR_DIR=build/signoff/$(TOP)_eco2/ir SCAN_SAME_AS=$(SPARES_FLOW)/final.v SCAN_INSERT=eco/eco2/scan_insert.txt
 ECO2_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-eco2-floorplan check-eco2-scan-faults \
-  check-eco2-strobe-netlist check-eco2-strobe-old
+  check-eco2-strobe-netlist check-eco2-strobe-old check-eco2-mask-list check-eco2-mask-list-fault
 
 .PHONY: eco2-views eco2-signoff-run eco2-checks check-eco2-floorplan check-eco2-scan-faults
 
@@ -143,10 +143,21 @@ eco2-paths:
 # that differs in placed cells: release 1.1's GDS against release 1.2's.
 ECO2_MASK_LIST = doc/masks_release_1_3.txt
 
-.PHONY: eco2-mask-list check-eco2-mask-list-fault
+.PHONY: eco2-mask-list check-eco2-mask-list check-eco2-mask-list-fault
 
 eco2-mask-list:
 	$(KLAYOUT_PYTHON) eco/mask_list.py $(SPARES_FLOW)/final.gds $(ECO2_FLOW)/final.gds --out $(ECO2_MASK_LIST)
+
+# The committed list must be the one that the layouts give now.
+check-eco2-mask-list:
+	@mkdir -p $(ECO2_DIR)/mask_list
+	@$(KLAYOUT_PYTHON) eco/mask_list.py $(SPARES_FLOW)/final.gds $(ECO2_FLOW)/final.gds --out $(ECO2_DIR)/mask_list/list.txt \
+	  > $(ECO2_DIR)/mask_list/mask_list.log 2>&1 || { cat $(ECO2_DIR)/mask_list/mask_list.log; exit 1; }
+	@if diff $(ECO2_MASK_LIST) $(ECO2_DIR)/mask_list/list.txt > $(ECO2_DIR)/mask_list/diff.txt; then \
+	  echo "check-eco2-mask-list: the committed list is the layouts'"; grep "^layers that differ" $(ECO2_MASK_LIST); \
+	else \
+	  echo "check-eco2-mask-list: FAIL, the committed list is not the layouts', see $(ECO2_DIR)/mask_list/diff.txt"; exit 1; \
+	fi
 
 check-eco2-mask-list-fault:
 	@mkdir -p $(ECO2_DIR)/mask_fault
