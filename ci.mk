@@ -4,12 +4,12 @@
 # while signoff/pending lists it under its own name, with its figure.
 -include scripts/checks.mk
 
-# The ECO's patched sources get their function checks here. Its layout
-# (about 12 minutes on top of the release's flow) runs in make signoff only,
+# The ECOs' patched sources get their function checks here. Their layouts
+# (about 16 minutes on top of the release's flow) run in make signoff only,
 # to keep the landing near its half hour.
 CI_STEPS = model-test cases-check signoff-function flow check-floorplan early check-scan check-reset-x \
   check-recurrence check-assertions check-mutant-tests check-skew check-ir-bist check-ir-shift check-flow-results \
-  check-equiv eco1-model-test eco1-function check-eco1-wrap-rtl
+  check-equiv eco1-model-test eco1-function check-eco1-wrap-rtl eco2-model-test eco2-function check-eco2-strobe-rtl
 
 .PHONY: ci signoff-function
 

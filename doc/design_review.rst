@@ -273,3 +273,76 @@ layout as above.
      - minor
      - A bench preloads the count and reads it across the wrap.
      - check-eco1-wrap on the patched RTL and the ECO netlist
+
+Release 1.3: FLAGS.STROBE by metal alone
+----------------------------------------
+
+Release 1.3 adds FLAGS.STROBE to release 1.2's layout with spare cells and
+metal alone (``eco/``, section "ECO 2"). The open meetings of the interface
+that the testbench notes listed were worked through at the same time. The
+RTL's behaviour in each case was kept, since each outcome is one a host can
+work with once it is written down, so none needed a fix in ECO 2's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A strobe during memory BIST toggles the parity and may apply a
+       pending commit while the estimate bus is held off, and the host has
+       no record of it.
+     - serious
+     - FLAGS.STROBE, set by a strobe that the core sees while
+       STATUS.BIST_RUN is high; W1C, with the event winning over a clear in
+       the same cycle.
+     - ``test=strobe_flag``; check-eco2-strobe-netlist and
+       check-eco2-strobe-old
+   * - M2
+     - A strobe in the cycle in which the accepted BIST start acts, or in
+       the cycle after the clear, could be counted either way.
+     - minor
+     - The interface counts a strobe only from the cycle after the start
+       acts to the last cycle of the clear, as STATUS.BIST_RUN shows it.
+     - ``test=strobe_flag`` (each boundary at the exact cycle)
+   * - M3
+     - A strobe at the first or second clk edge after ``rst_n`` is released
+       is dropped by the strobe's pin register, which is still in reset; the
+       interface did not say so.
+     - minor
+     - Written in the interface: such a strobe does not toggle the parity.
+       The strobe source runs from the same system reset and starts its
+       timeslots long after it.
+     - ``test=core_reset`` on every release (edges 1, 2 and 3)
+   * - M4
+     - A strobe and a first beat in the same core cycle, and a FLAGS clear
+       meeting a new event, had outcomes in the interface but no run at the
+       exact cycle.
+     - minor
+     - The interface gives the cycle in which an access acts, so the bench
+       places both at the exact cycle and the cycles on either side.
+     - ``test=banks`` and ``test=edges`` on every release
+   * - M5
+     - An OR after the read multiplexer would add two gates to
+       ``core_rdata[6]``, the block's worst register-port path (+0.011 ns
+       in the flow's timing of release 1.2).
+     - serious
+     - The flag enters through the hold pair of the multiplexer's last
+       gate, which carries no critical path, by a spare MUX2.
+     - ``make eco2-paths``; sign-off slack
+   * - M6
+     - Rerouting a net with Metal5 wire would change Via4 and Metal5 too.
+     - minor
+     - Only nets wired on Metal4 and below are taken (bist_running is made
+       again from its inputs), and the stage fails on any other.
+     - ``[frozen] layers`` and the mask list
+   * - M7
+     - The register file's neighbourhood holds only chains of 1,255 flops,
+       so the new flop there would leave the clk chains two flops apart.
+     - minor
+     - The flop is taken from a group 170 um south, on a chain of 1,254.
+     - check-scan with the declared insertion; check-eco2-floorplan

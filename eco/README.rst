@@ -96,3 +96,149 @@ worst load (290 fF against 300 at ``rebuffer28632/Y``, net ``net28632``).
 Both are data nets on timed paths (setup slack 0.06 and 1.05 ns in the
 flow's timing), so the ECO's repair holds every net it may touch, these two
 included, 10% inside Liberty's slew and capacitance limits.
+
+ECO 2: FLAGS.STROBE by metal alone
+----------------------------------
+
+ECO 2 adds FLAGS bit 6, STROBE, set when the core sees a timeslot strobe
+while memory BIST runs (``doc/interface.rst``, section "Register port"). It
+makes release 1.3. The change is made as it would be after the base masks
+of release 1.2 exist: only spare cells of release 1.2 and their tie cells
+are used, and nothing is added, removed, resized or moved, fill included.
+
+===================== ======================================================
+file                  content
+===================== ======================================================
+``eco2/*.patch``      the change to ECO 1's patched copy: RTL, design
+                      description, model with its unit tests, and the bench
+                      with ``test=strobe_flag``
+``eco2/patch.txt``    the gate-level patch, written by hand: each spare cell
+                      used, the function it takes, and every pin's new net
+``eco2/terms.txt``    the decode terms looked for in release 1.2's netlist
+``eco2/scan_insert.txt`` the one change that the scan chains may show
+``eco2.mk``           the make targets below
+``find_nets.py``      nets that already carry a term, by simulation
+                      signatures
+``metal_nets.tcl``    checks the table on the start database and lists the
+                      nets to route again
+``metal_def.py``      the patched DEF and the held DEF from that list
+``metal_read.tcl``    the spliced DEF read back into a database
+``metal_paths.tcl``   timing at the pins the change touched
+``mask_list.py``      the layers in which two GDS streams differ
+``scan_doctor.py``    a netlist with a second chain change, for check-scan's
+                      fault run
+``spares_left.py``    unused spares by kind in a box
+``patch_picture.tcl`` the picture of the patch region
+===================== ======================================================
+
+``make eco2-src`` copies the sources into ``build/eco2/src`` and applies ECO
+1's patches and then ECO 2's.
+
+========================== =================================================
+target                     what it does
+========================== =================================================
+``make eco2-layout``       release 1.2's layout if it is not built yet, the
+                           patched synthesis, the metal-only stage and the
+                           finish stage into ``build/eco2/flow``
+``make eco2-signoff-run``  ``signoff/sepik_smg_eco2.toml`` on that layout
+``make eco2-checks``       the own checks on the layout and the patched RTL
+``make eco2-views``        the hand-off views
+``make eco2-mask-list``    ``doc/masks_release_1_3.txt``
+``make eco2-terms``        the decode terms found in release 1.2's netlist
+``make eco2-paths``        setup, hold, recovery and removal at the change
+``make eco2-picture``      ``runs/images/eco2-patch-region.png``
+``make eco2-function``     the patched sources under sign-off's function
+                           checks, as the landing check runs them
+========================== =================================================
+
+The patch
+~~~~~~~~~
+
+The flag's next state is ``(flag & ~(flags_write & wdata[6])) |
+(strobe_pin & bist_running)``, and the read data register ``core_rdata[6]``
+must return the flag at the FLAGS address. We looked for the terms first
+(``make eco2-terms``): every register output gets random values and every
+net of release 1.2's netlist is simulated on them, and a net whose values
+equal a term, or its complement, carries it.
+
+=================== ==================================== =====================
+term                found in release 1.2                 taken
+=================== ==================================== =====================
+strobe_pin          the register's own net               ``strobe_pin``
+bist_running        ``_003542_``, ``_029595_``           built from
+                                                         ``_096159_``'s inputs
+FLAGS address       ``_029597_``, complement ``_029596_`` ``_029596_``
+flags_write         complement ``_029649_``              ``_029649_``
+wdata[6]            the register and 17 buffered copies  ``net23588``
+acting              ``net84553`` and 21 more copies      ``net84553``
+=================== ==================================== =====================
+
+Nets that would be routed again must be wired on Metal4 and below, so that
+Via4 and the layers above keep every shape. Both nets that carry
+bist_running and the FLAGS address net ``_029597_`` have Metal5 wire, so bist_running is made again by a spare NAND2
+from the two inputs of the gate that makes it, and the address term is taken
+as its complement.
+
+The read multiplexer ends in ``eco1_171309_`` (a22oi), whose pair B carries
+``acting & read_value[6]`` on the block's worst register-port path (+0.011
+ns in the flow's timing of release 1.2), and whose pair A carries ``~acting
+& core_rdata[6]``. An OR after the multiplexer would have cost that path two
+gates. Instead, both pins of pair A take one net, ``acting ? (address & flag)
+: core_rdata[6]``, made by a spare MUX2. ``read_value[6]`` is 0 at the FLAGS
+address in release 1.2, so nothing else changes.
+
+The flag is ``spare_015_flop_1``, a scan flop with asynchronous reset, and
+the next-state and read gates are in the same group. The register file's
+own neighbourhood was the first choice (``spare_017``), but every chain
+within 120 um of it already holds 1,255 flops, and one more would leave the
+clk chains two flops apart. ``spare_015``, 170 um south, lies on a chain of
+1,254 flops. The flop shifts in between ``u_seq.fe_est_half`` and
+``u_seq.load_est_half`` and takes the latter's clock leaf
+(``clknet_leaf_220_clk``) and scan enable, 10 um away. Those sinks arrive at
+2.281 ns at slow, in the middle of the block's 2.024 to 2.611 ns (check-skew
+on release 1.2). Its reset is the net of ``u_reg_file.flags[5]``, the same
+core reset as the other FLAGS bits.
+
+Connections longer than 250 um go through the spare buffers of the groups
+on the way: the read term runs from ``spare_015`` through its buffer and
+``spare_005``'s to the multiplexer in ``spare_004``. A spare output with
+another net's wire over it is left alone when that net has wire above
+Metal4: ``spare_015_nand2_1`` lies under ``net27249``, so ``nand2_3`` is
+used.
+
+How the layout is changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``eco2`` stage follows the metal-only trial
+(``runs/trial-01-metal-only.rst``):
+
+#. ``metal_nets.tcl`` reads release 1.2's database and the table. It fails
+   on an unknown cell, pin or net, a pin moved twice, a new net not named
+   ``eco2_*``, a used spare with a pin left out of the table or with an
+   output in use, and on any net to route again that has wire above
+   ``ECO2_TOP_LAYER`` (Metal4). The nets to route again are those that gain
+   or lose a pin, and those with Metal1 or Metal2 wire over a spare output
+   that gains a net.
+#. ``metal_def.py`` writes the patched DEF (the new connections, these nets
+   unrouted) and the held DEF (every other net special, with its shapes).
+#. A scratch session routes these nets alone, Metal2 to Metal4, and fails on
+   any marker (``spares/trial_route.tcl``).
+#. ``spares/trial_def.py splice`` takes the new wires into the patched DEF,
+   and ``metal_read.tcl`` reads it into ``eco2.odb`` after checking the cell
+   count.
+
+The flow's finish stage then checks, times and streams out the layout.
+
+Checks
+~~~~~~
+
+``check-scan`` compares the chains with release 1.2's and allows exactly the
+insertion in ``eco2/scan_insert.txt``; ``check-eco2-scan-faults`` shows it
+failing on a copy of the netlist in which two neighbours of another chain
+also swapped places. ``check-eco2-strobe-netlist`` runs ``test=strobe_flag``
+on the layout's netlist, and ``check-eco2-strobe-old`` passes only when that
+run fails on release 1.2's netlist. ``check-eco2-mask-list`` compares the
+committed mask list with the layouts', and ``check-eco2-mask-list-fault``
+shows the generator failing on release 1.1 against release 1.2, whose
+placed cells differ. ``check-spares`` is not run on release 1.3, since its
+rule that no spare output drives a net no longer holds.

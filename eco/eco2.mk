@@ -123,8 +123,8 @@ check-eco2-scan-faults:
 # TIMING AT THE CHANGE
 # Setup, hold, recovery and removal at the STROBE register and at the read
 # data register whose input changed, in every mode.
-ECO2_PATH_PINS = spare_017_flop_3/D spare_017_flop_3/SCD spare_017_flop_3/RESET_B \
-  u_reg_file.core_rdata[6]$$_DFFE_PP_/D u_code_bank.window[0][4][2]$$_DFFE_PP0P_/SCD
+ECO2_PATH_PINS = spare_015_flop_1/D spare_015_flop_1/SCD spare_015_flop_1/RESET_B \
+  u_reg_file.core_rdata[6]$$_DFFE_PP_/D u_seq.load_est_half$$_DFFE_PP0P_/SCD
 
 .PHONY: eco2-paths
 
@@ -172,8 +172,8 @@ check-eco2-mask-list-fault:
 
 # PICTURE OF THE PATCH
 # From the spare at the read data register (x 50 um) to the STROBE
-# register's group (x 480 um), between the BIST decode (y 890 um) and the
-# group's top (y 1,120 um).
+# register's group (x 480 um), between that group (y 890 um) and the FLAGS
+# decode (y 1,120 um).
 ECO2_PICTURE = runs/images/eco2-patch-region.png
 ECO2_PICTURE_AREA = 30 870 500 1130
 

@@ -106,12 +106,14 @@ proc overlaps {a b} {
 # Only pins that had no net in the start are looked at: every other pin
 # had its access, which the removed wire of its old net leaves free.
 set zones {}
+set zone_pins {}
 foreach move $resolved {
     lassign $move inst_name pin
     set iterm [[$block findInst $inst_name] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} continue
     set box [$iterm getBBox]
     lappend zones [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend zone_pins $inst_name/$pin
 }
 set area [list [tcl::mathfunc::min {*}[lmap zone $zones { lindex $zone 0 }]] [tcl::mathfunc::min {*}[lmap zone $zones { lindex $zone 1 }]] \
     [tcl::mathfunc::max {*}[lmap zone $zones { lindex $zone 2 }]] [tcl::mathfunc::max {*}[lmap zone $zones { lindex $zone 3 }]]]
@@ -136,6 +138,7 @@ proc top_level {net} {
 }
 
 set blockers {}
+set over [dict create]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} continue
@@ -154,8 +157,11 @@ foreach net [$block getNets] {
         }
         if {$level > 2} continue
         set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        foreach zone $zones {
-            if {[overlaps $box $zone] && [$net getName] ni $blockers} { lappend blockers [$net getName] }
+        foreach zone $zones zone_pin $zone_pins {
+            if {[overlaps $box $zone]} {
+                if {[$net getName] ni $blockers} { lappend blockers [$net getName] }
+                dict lappend over [$net getName] $zone_pin
+            }
         }
     }
 }
@@ -166,7 +172,10 @@ foreach net [$block getNets] {
 set route [lsort -unique [concat $gained $lost $blockers]]
 set top_allowed [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
 foreach name $route {
-    if {[top_level [$block findNet $name]] > $top_allowed} { fail "net $name is wired above $::env(ECO_TOP_LAYER), so routing it again would change the layers above" }
+    if {[top_level [$block findNet $name]] > $top_allowed} {
+        set where [expr {[dict exists $over $name] ? ", and lies over [lsort -unique [dict get $over $name]]" : ""}]
+        fail "net $name is wired above $::env(ECO_TOP_LAYER), so routing it again would change the layers above$where"
+    }
 }
 set file [open $::env(ECO_CHANGE) w]
 puts $file "cells [llength [$block getInsts]]"

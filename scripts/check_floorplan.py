@@ -234,7 +234,8 @@ def main():
     def reaches(net, port):
         return ("PIN", port_net.get(port)) in fanout(net)
 
-    # spare flops stay off the chains until a fix uses one
+    # Spare flops stay off the chains until a fix uses one, and such a flop
+    # counts with the others once it is on a chain.
     flops = {name for name, place in components.items()
              if place[0].startswith("sg13g2_sdf") and not name.startswith("spare_")}
     seen = set()
@@ -250,7 +251,8 @@ def main():
             flop = next_flop(net)
         check(reaches(net, f"scan_out[{index}]"), f"chain {index} does not reach scan_out[{index}] after {length} flops")
         lengths.append(length)
-    check(seen == flops, f"{len(flops - seen)} scan flops are on no chain")
+    check(flops <= seen, f"{len(flops - seen)} scan flops are on no chain")
+    check(all(name.startswith("spare_") for name in seen - flops), "a chain passes a cell that is no scan flop")
     core_lengths = lengths[:CHAINS - 1]
     check(max(core_lengths) - min(core_lengths) <= 1, f"core chains from {min(core_lengths)} to {max(core_lengths)} flops")
 

@@ -93,12 +93,12 @@ layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only ECO on release 1.2's spare cells"
 # The STROBE register is a spare flop that joins a leaf of the clk tree, so
 # the tree gains one sink. Its cells and places stay.
-except = ["spare_017_flop_3"]
+except = ["spare_015_flop_1"]
 
 # No cell is added, removed, resized or moved. The nets routed again are the
-# patch's own (13 that gain or lose a pin and 11 new ones), the 16 tie nets
-# that lose a pin of a used spare, and the 2 neighbours whose wires lay over a
-# spare output that gains a net: 42 in the trial build of the stage.
+# patch's own (13 that gain or lose a pin and 11 new ones), the 11 tie nets
+# that lose a pin of a used spare, and the 3 neighbours whose wires lay over a
+# spare output that gains a net: 38 in the trial build of the stage.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -117,4 +117,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 38

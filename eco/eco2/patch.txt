@@ -4,40 +4,41 @@
 # is used is listed, so none stays on its tie net.
 
 # STROBE REGISTER
-# spare_017_flop_3 (sdfrbpq_1) holds FLAGS bit 6. Its clock is the leaf of
-# u_code_bank.window[1][4][0], 42 um away, and its reset and scan enable are
-# the nets of u_reg_file.flags[5]. It goes into flags[5]'s chain between
-# u_code_bank.window[1][4][0] and u_code_bank.window[0][4][2].
-spare_017_flop_3                          D        eco2_strobe_next
-spare_017_flop_3                          CLK      clknet_leaf_232_clk
-spare_017_flop_3                          RESET_B  net40702
-spare_017_flop_3                          SCE      net22928
-spare_017_flop_3                          SCD      u_code_bank.window[1][4][0]
-spare_017_flop_3                          Q        eco2_strobe_flag
-u_code_bank.window[0][4][2]$_DFFE_PP0P_   SCD      eco2_strobe_flag
+# spare_015_flop_1 (sdfrbpq_1) holds FLAGS bit 6. It takes the clock leaf and
+# scan enable of u_seq.load_est_half, 10 um away, and the reset net of
+# u_reg_file.flags[5]. It shifts in between u_seq.fe_est_half and
+# u_seq.load_est_half on a chain of 1,254 flops, so the clk chains stay
+# within one flop of each other.
+spare_015_flop_1                          D        eco2_strobe_next
+spare_015_flop_1                          CLK      clknet_leaf_220_clk
+spare_015_flop_1                          RESET_B  net40702
+spare_015_flop_1                          SCE      net55581
+spare_015_flop_1                          SCD      _000014_
+spare_015_flop_1                          Q        eco2_strobe_flag
+u_seq.load_est_half$_DFFE_PP0P_           SCD      eco2_strobe_flag
 
 # NEXT STATE
 # next = (flag & ~(flags_write & wdata[6])) | (strobe_pin & bist_running)
-# spare_017_inv_1: flags_write from its complement _029649_
-spare_017_inv_1                           A        _029649_
-spare_017_inv_1                           Y        eco2_flags_write
-# spare_017_nand2_1: keep = ~(flags_write & wdata[6]), wdata[6] from its copy net50942
-spare_017_nand2_1                         A        eco2_flags_write
-spare_017_nand2_1                         B        net50942
-spare_017_nand2_1                         Y        eco2_strobe_keep
+# spare_015_inv_1: flags_write from its complement _029649_
+spare_015_inv_1                           A        _029649_
+spare_015_inv_1                           Y        eco2_flags_write
+# spare_015_nand2_3: keep = ~(flags_write & wdata[6]), wdata[6] from its copy net23588
+spare_015_nand2_3                         A        eco2_flags_write
+spare_015_nand2_3                         B        net23588
+spare_015_nand2_3                         Y        eco2_strobe_keep
 # spare_015_nand2_2: bist_running = ~(_003490_ & _003541_), as _096159_ makes it
 spare_015_nand2_2                         A        _003490_
 spare_015_nand2_2                         B        _003541_
 spare_015_nand2_2                         Y        eco2_bist_running
-# spare_017_aoi22_1: ~next
-spare_017_aoi22_1                         A1       eco2_strobe_flag
-spare_017_aoi22_1                         A2       eco2_strobe_keep
-spare_017_aoi22_1                         B1       strobe_pin
-spare_017_aoi22_1                         B2       eco2_bist_running
-spare_017_aoi22_1                         Y        eco2_strobe_next_n
-# spare_017_inv_2: next
-spare_017_inv_2                           A        eco2_strobe_next_n
-spare_017_inv_2                           Y        eco2_strobe_next
+# spare_015_aoi22_1: ~next
+spare_015_aoi22_1                         A1       eco2_strobe_flag
+spare_015_aoi22_1                         A2       eco2_strobe_keep
+spare_015_aoi22_1                         B1       strobe_pin
+spare_015_aoi22_1                         B2       eco2_bist_running
+spare_015_aoi22_1                         Y        eco2_strobe_next_n
+# spare_015_inv_2: next
+spare_015_inv_2                           A        eco2_strobe_next_n
+spare_015_inv_2                           Y        eco2_strobe_next
 
 # READ PATH
 # core_rdata[6] loads (acting & read_value[6]) | (~acting & core_rdata[6])
@@ -45,17 +46,17 @@ spare_017_inv_2                           Y        eco2_strobe_next
 # A, which held (~acting & core_rdata[6]), takes one net on both pins:
 # acting ? (address_flags & flag) : core_rdata[6]. read_value[6] is 0 at the
 # FLAGS address in release 1.2, so the OR needs no other change.
-# spare_016_inv_1 and spare_016_nor2_1: address_flags & flag, with the
+# spare_015_inv_3 and spare_015_nor2_1: address_flags & flag, with the
 # complement of address_flags from _029596_
-spare_016_inv_1                           A        eco2_strobe_flag
-spare_016_inv_1                           Y        eco2_strobe_flag_n
-spare_016_nor2_1                          A        _029596_
-spare_016_nor2_1                          B        eco2_strobe_flag_n
-spare_016_nor2_1                          Y        eco2_flags_read
-# spare_016_buf_1: a driver for the 290 um to spare_005
-spare_016_buf_1                           A        eco2_flags_read
-spare_016_buf_1                           X        eco2_flags_read_west
-# spare_005_buf_2: the 140 um on to spare_004
+spare_015_inv_3                           A        eco2_strobe_flag
+spare_015_inv_3                           Y        eco2_strobe_flag_n
+spare_015_nor2_1                          A        _029596_
+spare_015_nor2_1                          B        eco2_strobe_flag_n
+spare_015_nor2_1                          Y        eco2_flags_read
+# spare_015_buf_1: a driver for the 265 um to spare_005
+spare_015_buf_1                           A        eco2_flags_read
+spare_015_buf_1                           X        eco2_flags_read_west
+# spare_005_buf_2: the 125 um on to spare_004
 spare_005_buf_2                           A        eco2_flags_read_west
 spare_005_buf_2                           X        eco2_flags_read_far
 # spare_004_mux2_1: the hold term, acting from net84553

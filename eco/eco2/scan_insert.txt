@@ -1,2 +1,2 @@
 # The STROBE register shifts in after the first and before the second.
-spare_017_flop_3 u_code_bank.window[1][4][0]$_DFFE_PP0P_ u_code_bank.window[0][4][2]$_DFFE_PP0P_
+spare_015_flop_1 u_seq.fe_est_half$_DFFE_PP1P_ u_seq.load_est_half$_DFFE_PP0P_
