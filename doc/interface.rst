@@ -229,7 +229,9 @@ registered on ``reg_clk`` and then passed through a two-flop synchronizer on
 ``clk``. With no metastability, as in simulation, an access acts in the
 ``clk`` cycle that begins at the fourth ``clk`` edge after the second
 ``reg_clk`` edge at which ``reg_req`` is high; a synchronizer in silicon may
-add one cycle. Its effect shows from the next cycle on.
+add one cycle, as may a ``clk`` edge that comes within a flop's setup and
+hold window of that ``reg_clk`` edge. Its effect shows from the next cycle
+on.
 
 Registers (word addresses; reserved addresses read 0 and ignore writes; a write
 to a read-only field does nothing; bits not named below read 0):
@@ -267,7 +269,7 @@ bit   name           meaning
 3     BUSY0          bank 0 is busy
 4     BUSY1          bank 1 is busy
 5     IN_FLIGHT      some carrier-slot is in flight
-6     BIST_RUN       memory BIST is running (from the accepted start to the clear)
+6     BIST_RUN       memory BIST is running (from the cycle after the accepted start acts to the end of the clear)
 7     BIST_DONE      a test has finished since reset
 8     BIST_PASS      the last test found no fault
 ===== ============== =============================================================
@@ -356,7 +358,8 @@ up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 24 macros at once, the
 reads every word of each estimate buffer once more through its second port. It
 takes at most 3,000 cycles. The block then clears its carrier-slot state and
 starts counting beats afresh, and the memories hold zeros. STATUS.BIST_RUN is
-high from the accepted start to the end of the clear, BIST_DONE and BIST_PASS are
+high from the cycle after the one in which the accepted start acts to the end of
+the clear, BIST_DONE and BIST_PASS are
 set at the end, and BIST_FAIL names the failing macros. The clear takes one
 cycle. ``est_ready`` is low in the cycle after it and, unless the input holds
 it low for its own reasons, high again from the second cycle after it. A test
