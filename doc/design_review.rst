@@ -346,3 +346,11 @@ work with once it is written down, so none needed a fix in ECO 2's patch.
      - minor
      - The flop is taken from a group 170 um south, on a chain of 1,254.
      - check-scan with the declared insertion; check-eco2-floorplan
+   * - M8
+     - The clock leaf and the reset net of the flop's neighbours already
+       drove 8 loads, so one more passed the fanout limit (sign-off
+       electrical on run 48).
+     - minor
+     - The clock, reset and scan enable come from the nearest nets with
+       room, and the stage fails on a net that would drive more than 8.
+     - sign-off electrical on run 49

@@ -193,11 +193,12 @@ own neighbourhood was the first choice (``spare_017``), but every chain
 within 120 um of it already holds 1,255 flops, and one more would leave the
 clk chains two flops apart. ``spare_015``, 170 um south, lies on a chain of
 1,254 flops. The flop shifts in between ``u_seq.fe_est_half`` and
-``u_seq.load_est_half`` and takes the latter's clock leaf
-(``clknet_leaf_220_clk``) and scan enable, 10 um away. Those sinks arrive at
-2.281 ns at slow, in the middle of the block's 2.024 to 2.611 ns (check-skew
-on release 1.2). Its reset is the net of ``u_reg_file.flags[5]``, the same
-core reset as the other FLAGS bits.
+``u_seq.load_est_half``, 10 um away. No net may drive more than 8 loads, so
+the clock, reset and scan enable come from the nearest nets with room: the
+clk leaf ``clknet_leaf_218_clk`` (7 sinks, 29 um away, arriving at 2.270 ns
+at slow, in the middle of the block's 2.024 to 2.611 ns by check-skew on
+release 1.2), the reset net of ``u_reg_file.flags[4]`` (the same core reset
+as the other FLAGS bits) and the scan enable of ``u_bist.address[1]``.
 
 Connections longer than 250 um go through the spare buffers of the groups
 on the way: the read term runs from ``spare_015`` through its buffer and
@@ -216,7 +217,8 @@ The ``eco2`` stage follows the metal-only trial
    on an unknown cell, pin or net, a pin moved twice, a new net not named
    ``eco2_*``, a used spare with a pin left out of the table or with an
    output in use, and on any net to route again that has wire above
-   ``ECO2_TOP_LAYER`` (Metal4). The nets to route again are those that gain
+   ``ECO2_TOP_LAYER`` (Metal4), and on a net that would drive more than 8
+   loads. The nets to route again are those that gain
    or lose a pin, and those with Metal1 or Metal2 wire over a spare output
    that gains a net.
 #. ``metal_def.py`` writes the patched DEF (the new connections, these nets

@@ -47,7 +47,8 @@ eco2-terms:
 # net wired over a spare output that gains one, is routed again in a scratch
 # session with all other nets held as special wiring, as in the metal-only
 # trial (runs/trial-01-metal-only.rst). Those nets must be wired on
-# ECO2_TOP_LAYER and below, and the new wires keep to the same layers.
+# ECO2_TOP_LAYER and below, and the new wires keep to the same layers. No net
+# may drive more than 8 loads, Liberty's and the SDC's fanout limit.
 ECO2_TOP_LAYER = Metal4
 ECO2_INPUTS = $(SPARES_FLOW)/final.odb $(SPARES_FLOW)/final.def $(SPARES_FLOW)/floorplan.json eco/eco2.mk eco/eco2/patch.txt \
   eco/metal_nets.tcl eco/metal_def.py eco/metal_read.tcl spares/trial_def.py spares/trial_route.tcl flow/settings.mk
@@ -58,7 +59,7 @@ ECO2_ROUTE_FILES = TRIAL_HELD=$(FLOW_DIR)/eco2_held.def TRIAL_ROUTED=$(FLOW_DIR)
 # Runs inside the ECO's own flow folder, as FINISH_FROM of the finish stage.
 eco2:
 	$(call stage,eco2,$(ECO2_INPUTS),cp $(SPARES_FLOW)/floorplan.json $(FLOW_DIR)/ \
-	  && ECO_START=$(SPARES_FLOW)/final.odb ECO_PATCH=eco/eco2/patch.txt ECO_NEW_NETS=eco2_ ECO_TOP_LAYER=$(ECO2_TOP_LAYER) \
+	  && ECO_START=$(SPARES_FLOW)/final.odb ECO_PATCH=eco/eco2/patch.txt ECO_NEW_NETS=eco2_ ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_FANOUT_LIMIT=8 \
 	    ECO_CHANGE=$(FLOW_DIR)/eco2_change.txt $(PNR_RUN) eco/metal_nets.tcl \
 	  && $(PYTHON) eco/metal_def.py --start $(SPARES_FLOW)/final.def --lef $(TECH_LEF) --change $(FLOW_DIR)/eco2_change.txt \
 	    --patched $(FLOW_DIR)/eco2_patched.def --held $(FLOW_DIR)/eco2_held.def --summary $(FLOW_DIR)/eco2_hold.json \

@@ -77,6 +77,25 @@ foreach move $moves {
     lappend resolved [list [$inst getName] $pin $target]
 }
 
+# Every net that gains a load stays within the fanout limit.
+set limit $::env(ECO_FANOUT_LIMIT)
+set loads_after [dict create]
+foreach move $resolved {
+    lassign $move inst_name pin target
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    if {[$iterm isInputSignal]} { dict incr loads_after $target }
+    set old [$iterm getNet]
+    if {$old ne "NULL" && [$iterm isInputSignal]} { dict incr loads_after [$old getName] -1 }
+}
+dict for {name change} $loads_after {
+    set net [$block findNet $name]
+    set loads $change
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    }
+    if {$loads > $limit} { fail "net $name would drive $loads loads, over the fanout limit of $limit" }
+}
+
 # A spare cell that is used has every signal pin in the table, so no input
 # stays on its tie net and no output stays open. Its inputs must still be
 # tied and its outputs open in the start, or the cell is in use already.

@@ -9,10 +9,10 @@ cells and metal alone, as it would be after release 1.2's base masks exist:
 nothing is added, removed, resized or moved, fill included. The method and
 the files are in ``eco/README.rst``, section "ECO 2".
 
-Runs 47 and 48 are ``make eco2-layout`` in the working tree on release
+Runs 47 to 49 are ``make eco2-layout`` in the working tree on release
 1.2's layout as sign-off 13 built it. Run 47 put the change in the register
-file's own group and was not kept (below). Run 48 is the layout of release
-1.3.
+file's own group, and run 48 left two nets one load over the fanout limit;
+neither was kept (below). Run 49 is the layout of release 1.3.
 
 The patch
 ---------
@@ -22,9 +22,9 @@ The patch
 ================== =========== =============================================
 spare cell         function    pins
 ================== =========== =============================================
-spare_015_flop_1   FLAGS[6]    D next, CLK ``clknet_leaf_220_clk``, RESET_B
-                               ``net40702`` (flags[5]'s reset), SCE
-                               ``net55581``, SCD ``_000014_``
+spare_015_flop_1   FLAGS[6]    D next, CLK ``clknet_leaf_218_clk``, RESET_B
+                               ``net40714`` (flags[4]'s reset), SCE
+                               ``net55582``, SCD ``_000014_``
                                (``u_seq.fe_est_half``), Q flag
 spare_015_inv_1    flags_write A ``_029649_`` (its complement)
 spare_015_nand2_3  keep        ~(flags_write & ``net23588`` (wdata[6]))
@@ -81,8 +81,8 @@ nets and routed 38 nets again, with 143,841 nets held as special wiring::
 The 38 nets are the 13 that gain or lose a pin, the 11 new ones, the 11 tie
 nets that lose a pin of a used spare, and 3 neighbours whose Metal1 or
 Metal2 wire lay over a spare output that gains a net. They now hold
-1,625 um more wire, on Metal2 to Metal4 with Via1 to Via3, and the Via1
-landings touch Metal1. The stage took 38 s and the finish stage 181 s on 8
+1,654 um more wire, on Metal2 to Metal4 with Via1 to Via3, and the Via1
+landings touch Metal1. The stage took 36 s and the finish stage 163 s on 8
 threads. The longest new net is the read term west of ``spare_015``
 (277 um, on Metal3).
 
@@ -90,13 +90,13 @@ The layers that differ from release 1.2's GDS (``doc/masks_release_1_3.txt``,
 written by ``make eco2-mask-list``)::
 
     layer              gds   removed     added
-    Metal1           8/0          26        37
-    Metal2          10/0         433       520
-    Via1            19/0          26        37
-    Via2            29/0         165       189
-    Metal3          30/0         389       510
-    Via3            49/0          37        63
-    Metal4          50/0          59       104
+    Metal1           8/0          28        39
+    Metal2          10/0         431       500
+    Via1            19/0          28        39
+    Via2            29/0         162       184
+    Metal3          30/0         390       502
+    Via3            49/0          44        69
+    Metal4          50/0          70       114
     layers that differ: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4
 
 Via4, Metal5, TopVia1 and TopMetal1 keep every shape, so the power grid is
@@ -112,17 +112,17 @@ beside the read multiplexer at the left.
 Timing at the change
 --------------------
 
-``make eco2-paths`` on run 48, in the flow's own timing (slow for setup,
+``make eco2-paths`` on run 49, in the flow's own timing (slow for setup,
 fast for hold, the same in func and bist):
 
 =============================================== ======== =======
 pin                                             setup    hold
 =============================================== ======== =======
-spare_015_flop_1/D                              +1.384   +0.281
-spare_015_flop_1/SCD (shift mode)               +39.064  +0.186
-spare_015_flop_1/RESET_B (recovery, removal)    +4.550   +0.522
+spare_015_flop_1/D                              +1.357   +0.280
+spare_015_flop_1/SCD (shift mode)               +39.035  +0.171
+spare_015_flop_1/RESET_B (recovery, removal)    +3.476   +0.883
 u_reg_file.core_rdata[6]/D                      +0.009   +0.477
-u_seq.load_est_half/SCD (shift mode)            +39.017  +0.202
+u_seq.load_est_half/SCD (shift mode)            +38.981  +0.186
 =============================================== ======== =======
 
 ``core_rdata[6]`` read +0.011 ns on release 1.2 in the same timing, so the
@@ -167,6 +167,14 @@ What failed on the way
   of the register file holds 1,255 flops, and that chain went to 1,256
   against 1,254 for the shortest. Run 48 moves the flag and its gates to
   ``spare_015``, on a chain of 1,254.
+- Run 48 took the clock leaf, reset net and scan enable of
+  ``u_seq.load_est_half`` and ``u_reg_file.flags[5]``. Each already drove 8
+  loads, and the first sign-off run on it failed ``electrical`` with
+  ``clkbuf_leaf_220_clk/X`` and ``rebuffer40702/X`` at 9 against at most 8
+  (the scan enable net, at 9 loads by the stage's count, was not among the
+  pins that sign-off reported). The stage
+  now fails on a net that would pass 8 loads, and run 49 takes the nearest
+  nets with room.
 - In ``spare_015``, ``nand2_1``'s output lies under ``net27249``, which has
   Metal5 wire; the stage refused it, and ``nand2_3`` is used.
 - The floorplan check counted a used spare flop on a chain as an error

@@ -4,15 +4,16 @@
 # is used is listed, so none stays on its tie net.
 
 # STROBE REGISTER
-# spare_015_flop_1 (sdfrbpq_1) holds FLAGS bit 6. It takes the clock leaf and
-# scan enable of u_seq.load_est_half, 10 um away, and the reset net of
-# u_reg_file.flags[5]. It shifts in between u_seq.fe_est_half and
-# u_seq.load_est_half on a chain of 1,254 flops, so the clk chains stay
-# within one flop of each other.
+# spare_015_flop_1 (sdfrbpq_1) holds FLAGS bit 6. Its clock is the nearest
+# leaf of the clk tree with room under the fanout limit of 8, 29 um away, and
+# its reset is the net of u_reg_file.flags[4], which has room too. Its scan
+# enable is the nearest copy with room, that of u_bist.address[1]. It shifts
+# in between u_seq.fe_est_half and u_seq.load_est_half, 10 um away, on a
+# chain of 1,254 flops, so the clk chains stay within one flop of each other.
 spare_015_flop_1                          D        eco2_strobe_next
-spare_015_flop_1                          CLK      clknet_leaf_220_clk
-spare_015_flop_1                          RESET_B  net40702
-spare_015_flop_1                          SCE      net55581
+spare_015_flop_1                          CLK      clknet_leaf_218_clk
+spare_015_flop_1                          RESET_B  net40714
+spare_015_flop_1                          SCE      net55582
 spare_015_flop_1                          SCD      _000014_
 spare_015_flop_1                          Q        eco2_strobe_flag
 u_seq.load_est_half$_DFFE_PP0P_           SCD      eco2_strobe_flag
