@@ -497,3 +497,41 @@ sign-off.
 
 On run 30 it failed with an empty pending list (``setup slack -0.008 ns: NOT
 LISTED``) and passed with a ``flow-slack`` row.
+
+Release 1.3
+-----------
+
+``make eco2-checks`` runs the checks above on release 1.3's layout
+(``build/eco2/flow``) with ECO 2's patched copy of the RTL and bench, and
+these of its own:
+
+========================== ===================================================
+check                      what it does
+========================== ===================================================
+check-scan                 as above, and the chains must be release 1.2's flop
+                           for flop, but for the one insertion in
+                           ``eco/eco2/scan_insert.txt``
+check-eco2-scan-faults     check-scan must fail on a copy of the layout's
+                           netlist in which two neighbours of another chain
+                           also swapped places (``eco/scan_doctor.py``)
+check-eco2-strobe-netlist  ``test=strobe_flag`` on the layout's netlist must
+                           end BENCH PASS
+check-eco2-strobe-old      the same run on release 1.2's netlist must end
+                           BENCH FAIL, every failure on FLAGS and one on
+                           FLAGS.STROBE
+check-eco2-mask-list       the committed ``doc/masks_release_1_3.txt`` must be
+                           what ``eco/mask_list.py`` gives on the two GDS
+check-eco2-mask-list-fault the mask list must fail on release 1.1's GDS
+                           against release 1.2's, whose placed cells differ
+check-eco2-floorplan       the floorplan and scan rules on the layout
+========================== ===================================================
+
+On run 49 in the working tree, check-scan passed (16 chains, 18,938 flops,
+251 spare flops off the chains, lengths 123 to 1,255) and failed on the
+swapped copy with ``2 chains differ from those of build/spares/flow/final.v
+([8, 11]), and only the insertion of spare_015_flop_1 is allowed``. The
+STROBE run passed on run 49's netlist in 5 s and failed on release 1.2's
+with 16 errors, 7 of them on FLAGS.STROBE. The mask list failed on release
+1.1 against 1.2 with 7,731 placements only in the old stream and 7,243 only
+in the new. ``check-spares`` is not run on release 1.3: 11 spare outputs now
+drive nets, which its rule forbids.

@@ -21,6 +21,19 @@ floating outputs should waive the ``spare_*`` instances. The spare flops are
 held in reset and are on no scan chain, so test patterns and the chain
 lengths are those of release 1.1.
 
+Release 1.3 is release 1.2 changed in metal alone: 11 of the spare cells
+make FLAGS.STROBE (``eco/README.rst``, section "ECO 2"), and every placed
+cell, fill included, stays where it was. ``make eco2-views`` writes its
+views into ``build/eco2/flow/views``. For a chip already taped out with
+release 1.2, only the masks that ``doc/masks_release_1_3.txt`` lists change:
+Metal1 to Metal4 and Via1 to Via3. The list is written by ``make
+eco2-mask-list`` (``eco/mask_list.py``), which compares release 1.2's and
+1.3's GDS layer by layer and fails if any cell below the top, any
+placement, or any layer other than a metal or via layer differs. The 11
+used spares drive nets from release 1.3 on, so the linter waiver above must
+leave them out: ``spare_004_mux2_1``, ``spare_005_buf_2`` and nine cells of
+``spare_015``.
+
 Placement and pins
 ------------------
 
@@ -233,7 +246,12 @@ all                      18,921                 18,937
 
 The release 1.0 figures come from run 21 and the release 1.1 figures from
 the ECO's layout (run 41), where the 16 added SLOTS registers went into the
-shortest clk chains, one or two a chain.
+shortest clk chains, one or two a chain. Release 1.2 keeps release 1.1's
+chains. Release 1.3 puts the STROBE register (``spare_015_flop_1``) into
+chain 8 between ``u_seq.fe_est_half`` and ``u_seq.load_est_half``, which
+makes that chain 1,255 flops long; the clk chains then hold 1,254 or 1,255
+flops, 18,938 in all (check-scan on run 49). Test patterns of release 1.2
+must be regenerated for chain 8.
 
 ``check-scan`` on run 21 shifted a pattern through every chain and got
 every bit back after exactly the chain's length (1,317 shift cycles).

@@ -80,6 +80,9 @@ run 43 ECO 1    spares     -0.015    -0.042   0.130    n/a              0     n/
 run 44 ECO 1    spares     -0.008    -0.018   0.130    n/a              0     4.31 mm2, 73%
 run 45 ECO 1    spares     -0.026    -0.055   0.130    n/a              0     n/a
 run 46 ECO 1    spares     -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
+run 47 ECO 2    metal      -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
+run 48 ECO 2    metal      -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
+run 49 ECO 2    metal      -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -202,6 +205,11 @@ Whole sign-off runs
 - ``signoff-13-all-releases.rst``: ``make signoff RELEASES="1.0 1.1 1.2"``
   from a clean checkout of 0d6f6fc; runs 30, 42 and 46 rebuilt and each
   SIGNOFF PASS under ``--release``, every own check passing.
+- ``eco-02-strobe-flag.rst``: ECO 2, FLAGS.STROBE from release 1.2's spare
+  cells by metal alone (runs 47 to 49): the patch, the nets found and
+  built, the layers that differ, timing at the change and what failed.
+- ``releases.rst``: the figures of releases 1.0 to 1.2 as the README gave
+  them while each was the newest.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
@@ -233,6 +241,13 @@ Runs 43 to 46 add the spare cells to run 42's database, made in the working
 tree; their rows are the spare stage's own timing, and from run 44 on the
 stage places every spare itself (``spares-01-spare-cells.rst``). Run 46 is
 release 1.2.
+
+Runs 47 to 49 are ECO 2 (FLAGS.STROBE by metal alone) on run 46's database,
+made in the working tree; their rows are the flow's timing after the finish
+stage, with every cell and fill of run 46 in place (``eco-02-strobe-flag.rst``).
+Run 47 put the change beside the register file and lengthened a chain that
+was already the longest, and run 48 left two nets one load over the fanout
+limit. Run 49 is release 1.3.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 09 for release 1.0, of sign-off 11 for ECO 1, and of the spared
