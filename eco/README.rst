@@ -132,7 +132,9 @@ file                  content
 ===================== ======================================================
 
 ``make eco2-src`` copies the sources into ``build/eco2/src`` and applies ECO
-1's patches and then ECO 2's.
+1's patches and then ECO 2's. The interface text is not patched: like
+SLOTS, STROBE is written into ``doc/interface.rst`` itself and marked as
+release 1.3's, so one interface describes every release.
 
 ========================== =================================================
 target                     what it does
