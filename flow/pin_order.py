@@ -78,7 +78,7 @@ def parse_pin(text):
         elif keyword in ("DIRECTION", "USE"):
             pin[keyword.lower()] = tokens[position + 2]
             position += 3
-        elif keyword == "PORT":
+        elif keyword in ("PORT", "SPECIAL"):
             position += 2
         elif keyword == "LAYER":
             numbers = tokens[position + 3:position + 11]
