@@ -35,6 +35,24 @@ sepik_smg_eco1,slot_lane_cycles,33574
 sepik_smg_eco1,synth_cells,111758
 sepik_smg_eco1,timed_endpoints,128078
 sepik_smg_eco1,wire_length_um,1.07184e+07
+sepik_smg_eco2,bench_lanes,2
+sepik_smg_eco2,bench_overlap_end_ns,232147
+sepik_smg_eco2,bench_overlap_start_ns,176786
+sepik_smg_eco2,bench_slot_cycles,16787
+sepik_smg_eco2,cell_area_um2,2.40253e+06
+sepik_smg_eco2,core_area_um2,5.92571e+06
+sepik_smg_eco2,die_area_um2,6.04157e+06
+sepik_smg_eco2,excepted_endpoints,468
+sepik_smg_eco2,exceptions,11
+sepik_smg_eco2,hold_slack_ns,0.127967
+sepik_smg_eco2,max_delays_ns,71.51
+sepik_smg_eco2,period_ns,6.51
+sepik_smg_eco2,power_mw,243.833
+sepik_smg_eco2,setup_slack_ns,0.031169
+sepik_smg_eco2,slot_lane_cycles,33574
+sepik_smg_eco2,synth_cells,111536
+sepik_smg_eco2,timed_endpoints,128087
+sepik_smg_eco2,wire_length_um,1.0786e+07
 sepik_smg_spares,bench_lanes,2
 sepik_smg_spares,bench_overlap_end_ns,232147
 sepik_smg_spares,bench_overlap_start_ns,176786
