@@ -210,6 +210,9 @@ Whole sign-off runs
   built, the layers that differ, timing at the change and what failed.
 - ``releases.rst``: the figures of releases 1.0 to 1.2 as the README gave
   them while each was the newest.
+- ``signoff-14-release-1-3.rst``: ``signoff run signoff/sepik_smg_eco2.toml
+  --record`` on run 49; SIGNOFF PASS with the kit's extra DRC rules, and
+  release 1.2's figures beside release 1.3's.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
@@ -252,4 +255,5 @@ limit. Run 49 is release 1.3.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 09 for release 1.0, of sign-off 11 for ECO 1, and of the spared
 layout (run 46) from ``signoff run signoff/sepik_smg_spares.toml --record``
-without DRC, which sign-off 12 then compared with.
+without DRC, which sign-off 12 then compared with, and of release 1.3 (run
+49) from sign-off 14.
