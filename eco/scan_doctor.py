@@ -59,7 +59,7 @@ def main():
     last = 0
     for name in sorted(edits, key=lambda flop: flops[flop][0].start()):
         match = flops[name][0]
-        body = re.sub(r"\.SCD\(\s*.*?\s*\)", f".SCD({edits[name]})", match.group(0), count=1, flags=re.S)
+        body = re.sub(r"\.SCD\(\s*.*?\s*\)", lambda _: f".SCD({edits[name]})", match.group(0), count=1, flags=re.S)
         pieces += [text[last:match.start()], body]
         last = match.end()
     pieces.append(text[last:])
