@@ -213,6 +213,10 @@ Whole sign-off runs
 - ``signoff-14-release-1-3.rst``: ``signoff run signoff/sepik_smg_eco2.toml
   --record`` on run 49; SIGNOFF PASS with the kit's extra DRC rules, and
   release 1.2's figures beside release 1.3's.
+- ``signoff-15-release-1-3.rst``: ``make signoff`` from a clean checkout of
+  154dcb9; runs 30, 42, 46 and 49 rebuilt byte for byte, release 1.3 SIGNOFF
+  PASS under ``--release``, 17 of 18 own checks, and 18 of 18 after the scan
+  fault run's fix. Release 1.3.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
