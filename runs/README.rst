@@ -216,7 +216,10 @@ Whole sign-off runs
 - ``signoff-15-release-1-3.rst``: ``make signoff`` from a clean checkout of
   154dcb9; runs 30, 42, 46 and 49 rebuilt byte for byte, release 1.3 SIGNOFF
   PASS under ``--release``, 17 of 18 own checks, and 18 of 18 after the scan
-  fault run's fix. Release 1.3.
+  fault run's fix.
+- ``signoff-16-release-1-3.rst``: ``make signoff`` from a clean checkout of
+  2189f49; the same four layouts, release 1.3 SIGNOFF PASS under
+  ``--release`` and 18 of 18 own checks. Release 1.3.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27

@@ -13,21 +13,21 @@ at 153.6 MHz, with two lanes and 24 SRAM macros.
 every placed cell of the one before. Release 1.3 adds FLAGS.STROBE, a record
 of a timeslot strobe during memory BIST, to release 1.2's routed layout by
 metal alone, with 11 of its spare cells (`eco/README.rst`, section "ECO 2",
-and `runs/eco-02-strobe-flag.rst`). Sign-off 14 passed on its layout, run 49,
-with 30 checks and the kit's extra DRC rules
-(`runs/signoff-14-release-1-3.rst`). `make signoff` from a clean checkout of
-154dcb9 (sign-off 15, `runs/signoff-15-release-1-3.rst`) rebuilt releases 1.0
-to 1.3 byte for byte and ended SIGNOFF PASS under `--release` for release 1.3.
-One of its 18 own checks, the scan fault run, stopped on a bug in its netlist
-doctor, which commit 2189f49 fixes; in the same clone all 18 then passed.
-Release 1.3 is commit 2189f49, and the commits after it add only records. The
-RTL is frozen at commit 51c2862 (release 1.0), and every change since is an
-ECO on its routed database.
+and `runs/eco-02-strobe-flag.rst`). Release 1.3 is commit 2189f49, and the
+commits after it add only records. `make signoff` from a clean checkout of
+2189f49 (sign-off 16, `runs/signoff-16-release-1-3.rst`) rebuilt releases 1.0
+to 1.3 byte for byte, ended SIGNOFF PASS under `--release` for release 1.3 and
+passed all 18 of its own checks, in 69 minutes. Sign-off 14 had passed on the
+same layout, run 49, with the kit's extra DRC rules
+(`runs/signoff-14-release-1-3.rst`), and sign-off 15, at 154dcb9, had failed
+only the scan fault run on a bug that 2189f49 fixes. The RTL is frozen at
+commit 51c2862 (release 1.0), and every change since is an ECO on its routed
+database.
 
 ## Targets and results
 
 The newest release is 1.3, layout run 49, built at commit cef64af and built
-again byte for byte from commit 154dcb9 by sign-off 15. "Sign-off 14" is
+again byte for byte by sign-offs 15 and 16. "Sign-off 14" is
 `signoff run signoff/sepik_smg_eco2.toml --record` on run 49 in the working
 tree, and the own checks named below ran on the same layout. Release 1.3's
 figures that the metal-only change cannot move (the clock tree's structure,
@@ -60,7 +60,7 @@ figures of releases 1.0 to 1.2 are in `runs/releases.rst`.
 | electrical, antenna | within Liberty's and the SDC's limits | pass | sign-off 14 |
 | metal-only change | nothing added, removed, resized or moved; only metal and via layers | 0 cells added, removed, resized or moved, 38 nets routed again (at most 38); frozen 14 of 14; Metal1 to Metal4 and Via1 to Via3 differ | sign-off 14; `doc/masks_release_1_3.txt` |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable | sign-off 14 |
-| release bars | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 checks pass, 4 not applicable; record within 2% of sign-off 14 | sign-off 15 |
+| release bars | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 checks pass, 4 not applicable; record within 2% of sign-off 14 | sign-off 16 (and 15) |
 
 ## Releases
 
@@ -72,7 +72,7 @@ commit. Every release is built from the one before it by `make signoff`.
 | 1.0 | the frozen RTL (commit 51c2862), `LANES` = 2 | 833b048 (tag `v1.0`) | 30 | 09, 10, 13 | SIGNOFF PASS under `--release` |
 | 1.1 | SLOTS register, an ECO on 1.0's routed database (`eco/README.rst`) | 8307c06 | 42 | 11, 12, 13 | SIGNOFF PASS under `--release` |
 | 1.2 | 84 groups of spare cells on 1.1's database (`spares/README.rst`) | 57660db | 46 | 12, 13 | SIGNOFF PASS under `--release` |
-| 1.3 | FLAGS.STROBE by metal alone on 1.2's spare cells (`eco/README.rst`, `runs/eco-02-strobe-flag.rst`) | 2189f49 | 49 | 14, 15 | SIGNOFF PASS under `--release` |
+| 1.3 | FLAGS.STROBE by metal alone on 1.2's spare cells (`eco/README.rst`, `runs/eco-02-strobe-flag.rst`) | 2189f49 | 49 | 14, 15, 16 | SIGNOFF PASS under `--release` |
 
 Release 1.3 changes Metal1 to Metal4 and Via1 to Via3 of release 1.2 and
 nothing else (`doc/masks_release_1_3.txt`). Its patch uses 11 of release
