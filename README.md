@@ -95,10 +95,13 @@ nothing else (`doc/masks_release_1_3.txt`). Its patch uses 11 of release
 - Mutant probes with other seeds than CI's: seed 2 catches 25 of 30 on
   release 1.0 (85% needed), since two of its survivors are caught only by
   `make check-mutant-tests` and three are equivalent. Release 1.3's own draw
-  passes (27 of 30), and its one new survivor (`sent_seen` in the Gram output
-  not reset) is neither caught nor proved equivalent (`tb/README.rst`).
-- Sign-off's DRC treats the SRAMs as black boxes; the kit's extra and
-  density rules were not judged on any release (`runs/drc-01-sram-contents.rst`).
+  passes (27 of 30); its one new survivor (`sent_seen` in the Gram output
+  not reset) is equivalent at the ports by reasoning, not by a formal proof
+  (`tb/README.rst`).
+- Sign-off's DRC treats the SRAMs as black boxes and has not judged the
+  kit's density rules on any release. The kit's extra rules were judged on
+  release 1.3's layout only, outside `--release` (sign-off 14), and found
+  nothing (`runs/drc-01-sram-contents.rst`).
 - The hand-off abstract has not been tried in a chip-level route.
 - Lane 1's Gram logic spreads into store channel A and the east street; useful
   skew wins the time back, not the wire.
