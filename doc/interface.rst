@@ -114,7 +114,8 @@ number of codes K (COUNT). The codes present are 0 to K-1.
 
 The block keeps a timeslot parity, 0 after reset, which toggles at every
 ``slot_strobe``, and binds a bank to each parity value. After reset both parities
-are bound to bank 0. At each strobe the new parity is bound to the committed bank
+are bound to bank 0. The timeslot of parity 1 then counts as open, as after a
+strobe. At each strobe the new parity is bound to the committed bank
 if a commit is pending (the commit is then done), and to the bank of the old
 parity otherwise. A carrier-slot uses the bank bound to its ``est_slot`` tag when
 its first beat is taken, for all of its processing.
@@ -158,6 +159,8 @@ taken at the pins, since every one of them is registered there:
   binding before the commit, which only acts at a strobe;
 - a code register write and the first beat of a carrier-slot: the starting
   carrier-slot already counts, so a write to its bank is refused;
+- a STATUS read and the first beat of a carrier-slot: IN_FLIGHT, BUSY0 and BUSY1
+  may show the state before or after the beat;
 - a register write and the last beat of a carrier-slot in flight that frees the
   bank: the write is judged on the state before the beat, so it is refused.
 
@@ -230,8 +233,9 @@ registered on ``reg_clk`` and then passed through a two-flop synchronizer on
 ``clk`` cycle that begins at the fourth ``clk`` edge after the second
 ``reg_clk`` edge at which ``reg_req`` is high; a synchronizer in silicon may
 add one cycle, as may a ``clk`` edge that comes within a flop's setup and
-hold window of that ``reg_clk`` edge. Its effect shows from the next cycle
-on.
+hold window of that ``reg_clk`` edge. ``reg_clk`` edges before the third after
+the release of ``reg_rst_n`` are not counted. Its effect shows from the next
+cycle on.
 
 Registers (word addresses; reserved addresses read 0 and ignore writes; a write
 to a read-only field does nothing; bits not named below read 0):
@@ -249,7 +253,8 @@ address      name      access content
                               reset, modulo 65,536 (release 1.1; reserved in release 1.0)
 0x40-0x4F    CODE      RW     bank 0, code k = address-0x40: chip m at bits 2m+1:2m
 0x50-0x5F    WINDOW    RW     bank 0, code k = address-0x50: window offset in bits 6:0
-0x60         COUNT     RW     bank 0, number of codes K in bits 4:0
+0x60         COUNT     RW     bank 0, number of codes K in bits 4:0; bits 31:5 of a write are
+                              ignored, and the range check is on bits 4:0
 0x80-0x8F    CODE      RW     bank 1, as for bank 0
 0x90-0x9F    WINDOW    RW     bank 1
 0xA0         COUNT     RW     bank 1
@@ -321,7 +326,7 @@ Finished carrier-slots
 ----------------------
 
 SLOTS lets the host confirm, at each timeslot strobe, that every carrier-slot
-of the timeslot has left the block. A carrier-slot finishes when it leaves the
+of the timeslot before the one that just ended has left the block. A carrier-slot finishes when it leaves the
 flight, that is, once its last Gram beat and its last response beat have both
 been taken at the pins. If the later of the two is taken at the pins in ``clk``
 cycle T, the core sees it in cycle T+1, the carrier-slot finishes in that
@@ -357,11 +362,14 @@ From the accepted start, ``est_ready`` is low. The test runs March C- (up w0;
 up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 24 macros at once, then
 reads every word of each estimate buffer once more through its second port. It
 takes at most 3,000 cycles. The block then clears its carrier-slot state and
-starts counting beats afresh, and the memories hold zeros. STATUS.BIST_RUN is
+starts counting beats afresh, and the memories hold zeros. The code banks, the
+parity and its binding, a pending commit and an open previous timeslot are
+kept. STATUS.BIST_RUN is
 high from the cycle after the one in which the accepted start acts to the end of
 the clear, BIST_DONE and BIST_PASS are
-set at the end, and BIST_FAIL names the failing macros. The clear takes one
-cycle. ``est_ready`` is low in the cycle after it and, unless the input holds
+set at the end, and BIST_FAIL names the failing macros. While BIST_RUN is high,
+BIST_PASS keeps the last finished test's result and BIST_FAIL may change. The
+clear takes one cycle. ``est_ready`` is low in the cycle after it and, unless the input holds
 it low for its own reasons, high again from the second cycle after it. A test
 runs for the same number of cycles every time.
 
@@ -373,7 +381,9 @@ state, drops ``est_ready``, ``gram_valid`` and ``resp_valid`` at once, and takes
 no beat until the cycle after the reset is released. Beats and register writes
 taken before the reset are lost. On the register side, ``reg_ack`` keeps
 changing only on ``reg_clk``. A request that the core has not acknowledged when
-the reset comes is held and acts once after the core comes out of reset. A
+the reset comes is held and acts once after the core comes out of reset. It acts in the cycle
+that the formula in "Register port" gives, but not before the cycle that
+begins at the sixth ``clk`` edge after the release of ``rst_n``. A
 request whose acknowledge was already on its way when the reset came may instead
 complete with the result from before the reset, with ``reg_ack`` rising within
 four ``reg_clk`` edges of the reset's assertion; its effect was then cleared by

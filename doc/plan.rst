@@ -389,10 +389,13 @@ LANES  longest Gram     front end   bound 36,000 /   margin for
 ====== ================ =========== ================ ==============
 
 The overhead per slot is the drain of each lane's last block (at most 11 beats),
-the read latency and the swap, a few tens of cycles. The load takes 265 beats;
-at five lanes each estimate buffer is free three cycles in eight, so its 128
-writes take at most 342 cycles, far inside the Gram phase. At four lanes ten
-carriers need about 10 x 8,400 = 84,000 of the timeslot's 103,680 cycles.
+the read latency and the swap. At two lanes and 16 codes it is 179 cycles:
+``test=virus`` in sign-off 14 gives a slot period of 16,787 cycles against the
+longest Gram list of 16,608. The bound of 36,000 / LANES is met.
+
+The load takes 265 beats. At five lanes each estimate buffer is free three
+cycles in eight, so its 128 writes take at most 342 cycles, far inside the
+Gram phase. At four lanes ten carriers need about 10 x 8,400 = 84,000 of the timeslot's 103,680 cycles.
 
 SRAM timing
 ^^^^^^^^^^^
