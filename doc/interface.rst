@@ -114,11 +114,19 @@ number of codes K (COUNT). The codes present are 0 to K-1.
 
 The block keeps a timeslot parity, 0 after reset, which toggles at every
 ``slot_strobe``, and binds a bank to each parity value. After reset both parities
-are bound to bank 0. The timeslot of parity 1 then counts as open, as after a
-strobe. At each strobe the new parity is bound to the committed bank
+are bound to bank 0. At each strobe the new parity is bound to the committed bank
 if a commit is pending (the commit is then done), and to the bank of the old
 parity otherwise. A carrier-slot uses the bank bound to its ``est_slot`` tag when
 its first beat is taken, for all of its processing.
+
+The timeslot before the current one stays open after the strobe, so that its
+late carrier-slots still find its bank. It closes when a carrier-slot tagged
+with the current parity starts, or when the host writes CONTROL with CLOSE
+(release 1.4; earlier releases ignore the bit). The host closes it once every
+carrier-slot of that timeslot has started (SLOTS counts those that have
+finished), so that the next code set can be loaded in a timeslot without
+carrier-slots. The timeslot of parity 1 counts as open after reset, as after a
+strobe.
 
 The estimate source must tag each carrier-slot with the parity of the timeslot
 its estimates belong to, which is the block's parity after that timeslot's
@@ -129,8 +137,7 @@ A bank is busy when any of these holds, and free otherwise:
 
 - it is bound to the current parity;
 - it is the committed bank and the commit is pending;
-- it is bound to the previous parity, and no carrier-slot tagged with the current
-  parity has started since the last strobe;
+- it is bound to the previous parity, and the previous timeslot is open;
 - a carrier-slot in flight uses it.
 
 A write to CODE, WINDOW or COUNT of a busy bank is refused: the register keeps
@@ -138,8 +145,8 @@ its value and FLAGS.BANK is set. A COUNT write outside 1 to 16 is refused and
 sets FLAGS.COUNT. A write to CONTROL with COMMIT set commits the bank that is not
 bound to the current parity; it is refused and sets FLAGS.COMMIT while a commit
 is pending. A carrier-slot whose tag is neither the current parity nor the
-previous one while that timeslot is still open (third case above) sets
-FLAGS.TAG and runs with the bank bound to its tag.
+previous one while that timeslot is open sets FLAGS.TAG and runs with the bank
+bound to its tag.
 
 Requests that meet in one ``clk`` cycle, counted as the core sees them: a
 register access in the cycle in which it acts, and a strobe, an estimate beat or
@@ -155,8 +162,16 @@ taken at the pins, since every one of them is registered there:
 - a strobe and the first beat of a carrier-slot: the strobe acts first, so the
   carrier-slot's tag is judged against the new parity and takes the new
   binding;
+- a strobe and a close: the strobe acts first and the close does nothing, so
+  the timeslot that the strobe ends stays open;
 - a commit and the first beat of a carrier-slot: the carrier-slot takes the
   binding before the commit, which only acts at a strobe;
+- a close and the first beat of a carrier-slot: the carrier-slot is judged
+  before the close, so a tag of the previous parity does not set FLAGS.TAG,
+  and the carrier-slot keeps its bank busy until it leaves;
+- a commit and a close come in one CONTROL write, and both act;
+- a close and a code register write never act in one cycle, since each is a
+  register access; a write after the close is judged with the timeslot closed;
 - a code register write and the first beat of a carrier-slot: the starting
   carrier-slot already counts, so a write to its bank is refused;
 - a STATUS read and the first beat of a carrier-slot: IN_FLIGHT, BUSY0 and BUSY1
@@ -244,7 +259,7 @@ to a read-only field does nothing; bits not named below read 0):
 address      name      access content
 ============ ========= ====== ===================================================================
 0x00         ID        RO     bits 31:8 0x534D47, bits 7:0 the number of lanes
-0x01         CONTROL   WO     bit 0 COMMIT, bit 1 BIST_START; reads 0
+0x01         CONTROL   WO     bit 0 COMMIT, bit 1 BIST_START, bit 2 CLOSE (release 1.4); reads 0
 0x02         STATUS    RO     see below
 0x03         FLAGS     W1C    sticky error flags, see below; writing 1 to a bit clears it
 0x04         BIST_FAIL RO     bit i set when macro i failed the last test (0-15 response
@@ -355,8 +370,8 @@ Memory BIST
 
 Writing CONTROL with BIST_START starts the memory test when no carrier-slot is in
 flight and no test runs. Otherwise the start is refused, FLAGS.BIST is set and
-the data flow goes on unchanged. A write with both COMMIT and BIST_START does
-both, commit first.
+the data flow goes on unchanged. A write with COMMIT or CLOSE and BIST_START
+does each of them, the bank bits first.
 
 From the accepted start, ``est_ready`` is low. The test runs March C- (up w0;
 up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 24 macros at once, then
