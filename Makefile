@@ -138,4 +138,5 @@ clean-flow:
 include flow/views.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include spares/spares.mk
