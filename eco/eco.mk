@@ -69,7 +69,7 @@ eco1-layout: finish eco1-synth
 ECO1_DESIGN = $(ECO1_SRC)/design.json
 ECO1_VARS = FLOW_DIR=$(ECO1_FLOW) CHECK_DIR=$(ECO1_DIR)/checks EQUIV_DIR=$(ECO1_DIR)/equiv \
   RTL_FILES="$(ECO1_RTL_FILES)" BENCH_FILES=$(ECO1_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO1_DESIGN) \
-  IR_DIR=build/signoff/$(TOP)_eco1/ir
+  IR_DIR=build/signoff/$(TOP)_eco1/ir FLOW_RELEASE=1.1
 ECO1_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-eco1-floorplan
 
 .PHONY: eco1-views eco1-signoff-run eco1-checks eco1-model-test eco1-function check-eco1-wrap check-eco1-wrap-rtl \

@@ -78,7 +78,8 @@ eco2-layout: spares-layout eco2-synth
 # 1.2's but for the STROBE register's place (eco/eco2/scan_insert.txt).
 ECO2_VARS = FLOW_DIR=$(ECO2_FLOW) CHECK_DIR=$(ECO2_DIR)/checks EQUIV_DIR=$(ECO2_DIR)/equiv \
   RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES=$(ECO2_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO2_DESIGN) \
-  IR_DIR=build/signoff/$(TOP)_eco2/ir SCAN_SAME_AS=$(SPARES_FLOW)/final.v SCAN_INSERT=eco/eco2/scan_insert.txt
+  IR_DIR=build/signoff/$(TOP)_eco2/ir SCAN_SAME_AS=$(SPARES_FLOW)/final.v SCAN_INSERT=eco/eco2/scan_insert.txt \
+  FLOW_RELEASE=1.3
 ECO2_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-eco2-floorplan check-eco2-scan-faults \
   check-eco2-strobe-netlist check-eco2-strobe-old check-eco2-mask-list check-eco2-mask-list-fault
 

@@ -178,7 +178,29 @@ check-mutant-tests:
 	  --bench-sim '$(call SIM_CELL_RUN,$(CHECK_DIR)/mutant_gates.f,smg_tb)'
 
 # ROUTED LAYOUT
-# Router DRC violations, negative slack and antenna violations of the flow's
-# last stage must each stand in the pending list.
+# Router DRC violations, antenna violations and the negative slack of every
+# mode must each stand in the pending list, a slack with its release's
+# figure. FLOW_RELEASE names the layout's release and has a default for the
+# base flow only, so that another FLOW_DIR is never judged against release
+# 1.0's figures.
+FLOW_RELEASE ?= $(if $(filter build/flow,$(FLOW_DIR)),1.0)
+FLOW_RESULTS_CASE = tests/flow_results
+
+.PHONY: check-flow-results check-flow-results-fault
+
 check-flow-results:
-	@$(PYTHON) scripts/check_flow_results.py $(FLOW_DIR)/reports
+	@$(PYTHON) scripts/check_flow_results.py $(FLOW_DIR)/reports --release '$(FLOW_RELEASE)'
+
+# reports with setup and hold misses far past the listed figures
+check-flow-results-fault:
+	@mkdir -p $(CHECK_DIR)
+	@log=$(CHECK_DIR)/flow_results_fault.log; \
+	if $(PYTHON) scripts/check_flow_results.py $(FLOW_RESULTS_CASE) --release 1.0 > $$log 2>&1; then \
+	  echo "check-flow-results-fault: FAIL, check-flow-results passed $(FLOW_RESULTS_CASE)"; exit 1; \
+	elif grep -q "^  func setup -0.850 ns (final_summary.txt): NOT LISTED" $$log \
+	  && grep -q "^  func hold -0.210 ns (final_summary.txt): NOT LISTED" $$log \
+	  && grep -q "^check-flow-results: FAIL on release 1.0, not in " $$log; then \
+	  echo "check-flow-results-fault: check-flow-results fails on $(FLOW_RESULTS_CASE)"; grep "NOT LISTED\|^check-flow-results" $$log; \
+	else \
+	  echo "check-flow-results-fault: FAIL, no report of both slack misses, see $$log"; exit 1; \
+	fi

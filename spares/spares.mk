@@ -46,7 +46,7 @@ spares-mix: eco1-synth
 # for flop.
 SPARES_VARS = FLOW_DIR=$(SPARES_FLOW) CHECK_DIR=$(SPARES_DIR)/checks EQUIV_DIR=$(SPARES_DIR)/equiv \
   RTL_FILES="$(ECO1_RTL_FILES)" BENCH_FILES=$(ECO1_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO1_DESIGN) \
-  IR_DIR=build/signoff/$(TOP)_spares/ir SCAN_SAME_AS=$(ECO1_FLOW)/final.v
+  IR_DIR=build/signoff/$(TOP)_spares/ir SCAN_SAME_AS=$(ECO1_FLOW)/final.v FLOW_RELEASE=1.2
 SPARES_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-spares check-spares-faults \
   check-spares-floorplan
 
