@@ -483,20 +483,60 @@ of VDD removed                                  LEF FAIL against that DEF
 Flow results
 ------------
 
-``make check-flow-results`` reads the finished layout's reports
-(``final_summary.txt`` and ``final_drc.rpt`` in ``build/flow/reports``) and
-fails on router DRC markers, antenna violations or negative setup or hold
-slack that ``signoff/pending`` does not list. A sign-off key lists the
-sign-off item (``sepik_smg:slack``, ``sepik_smg:routing``,
-``sepik_smg:antenna``). The flow times the routed design on its own
-extraction with every capacitance times 1.12 at the slow corner, which reads
-about 0.05 ns worse than sign-off. A setup or hold miss that only the flow
-sees stands under the own key ``flow-slack``, with the flow's figure and
-sign-off's, since a sign-off key with nothing failing under it fails
-sign-off.
+``make check-flow-results`` judges the finished layout in
+``$(FLOW_DIR)/reports``. It reads the router's DRC report
+(``final_drc.rpt``), the finish stage's ``final_summary.txt``, which is timed
+under the func constraints, and the summary that the mode reports write for
+each mode (``final_func_summary.txt``, ``final_shift_summary.txt`` and
+``final_bist_summary.txt``). Every router marker, antenna violation and
+negative setup or hold slack in them must be listed in ``signoff/pending``.
+A missing file, a missing line or a figure that does not parse fails the
+check.
 
-On run 30 it failed with an empty pending list (``setup slack -0.008 ns: NOT
-LISTED``) and passed with a ``flow-slack`` row.
+``FLOW_RELEASE`` names the release of the layout. It is 1.0 by default for
+``build/flow`` and empty for any other folder, which fails. The variable
+sets of ECO 1, the spared layout and ECO 2 give 1.1, 1.2 and 1.3.
+
+Router markers and antenna violations are listed by their sign-off keys
+(``sepik_smg:routing``, ``sepik_smg:antenna``), slack only by figure. The
+flow times the routed design on its own extraction with every capacitance
+times 1.12 at the slow corner, which reads about 0.05 ns worse than
+sign-off. A miss that only the flow sees stands under the own key
+``flow-slack`` (or a key beginning ``flow-slack-``), because a sign-off key
+with nothing failing under it fails sign-off. Each negative figure needs a
+listing of its own release, mode and kind, written as ``release 1.0 func
+setup -0.008 ns``, and passes only when it is no worse than the listed
+figure. Runs repeat exactly at a fixed thread count, so there is no
+tolerance. The summaries print slack to 1 ps, and the listing must give the
+printed figure. A figure listed twice fails, and a listed figure that is now
+met is reported.
+
+``make check-flow-results-fault`` runs the check as release 1.0 against
+``signoff/pending`` on ``tests/flow_results``, whose func summaries read
+setup -0.850 ns and hold -0.210 ns with no marker and no antenna violation.
+It passes only when the check fails with both figures not listed.
+
+The four layouts, rebuilt by make in the working tree at commit 1c756f3,
+gave these worst slacks over both corners (ns). Every negative figure is
+listed in ``flow-slack``. The bist setup misses are the func paths, which
+the bist constraints also time.
+
+======= ====== ========== ========= =========== ========== ========== =========
+release run    func setup func hold shift setup shift hold bist setup bist hold
+======= ====== ========== ========= =========== ========== ========== =========
+1.0     30     -0.008     +0.132    +16.400     +0.132     -0.008     +0.132
+1.1     42     -0.005     +0.130    +16.376     +0.130     -0.005     +0.130
+1.2     46     -0.006     +0.130    +16.373     +0.130     -0.006     +0.130
+1.3     49     -0.006     +0.130    +16.373     +0.130     -0.006     +0.130
+======= ====== ========== ========= =========== ========== ========== =========
+
+On the fault case the check reported ``func setup -0.850 ns
+(final_summary.txt): NOT LISTED, worse than the listed -0.008 ns`` and
+``func hold -0.210 ns (final_summary.txt): NOT LISTED``, and the same for
+``final_func_summary.txt``. On a copy of the case without
+``final_bist_summary.txt`` it also ended with ``not judged: bist setup
+(final_bist_summary.txt), bist hold (final_bist_summary.txt)``. The check as
+it stood at commit 1c756f3 passed the fault case with both figures listed.
 
 Release 1.3
 -----------
