@@ -512,7 +512,7 @@ printed figure. A figure listed twice fails, and a listed figure that is now
 met is reported.
 
 ``make check-flow-results-fault`` runs the check as release 1.0 against
-``signoff/pending`` on ``tests/flow_results``, whose func summaries read
+``signoff/pending`` on ``tests/cases/flow_results``, whose func summaries read
 setup -0.850 ns and hold -0.210 ns with no marker and no antenna violation.
 It passes only when the check fails with both figures not listed.
 

@@ -184,7 +184,7 @@ check-mutant-tests:
 # base flow only, so that another FLOW_DIR is never judged against release
 # 1.0's figures.
 FLOW_RELEASE ?= $(if $(filter build/flow,$(FLOW_DIR)),1.0)
-FLOW_RESULTS_CASE = tests/flow_results
+FLOW_RESULTS_CASE = tests/cases/flow_results
 
 .PHONY: check-flow-results check-flow-results-fault
 
