@@ -70,7 +70,7 @@ eco3-layout: eco2-layout eco3-synth
 # bench. No flop is added, so the chains must be release 1.3's.
 ECO3_VARS = FLOW_DIR=$(ECO3_FLOW) CHECK_DIR=$(ECO3_DIR)/checks EQUIV_DIR=$(ECO3_DIR)/equiv \
   RTL_FILES="$(ECO3_RTL_FILES)" BENCH_FILES=$(ECO3_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO3_DESIGN) \
-  IR_DIR=build/signoff/$(TOP)_eco3/ir SCAN_SAME_AS=$(ECO2_FLOW)/final.v
+  IR_DIR=build/signoff/$(TOP)_eco3/ir SCAN_SAME_AS=$(ECO2_FLOW)/final.v FLOW_RELEASE=1.4
 ECO3_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-eco3-floorplan check-eco3-scan-faults \
   check-eco3-close-netlist check-eco3-close-old check-eco3-mask-list check-eco3-mask-list-fault
 
