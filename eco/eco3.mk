@@ -67,10 +67,12 @@ eco3-layout: eco2-layout eco3-synth
 
 # VIEWS, SIGN-OFF AND CHECKS
 # As for release 1.3, with ECO 3's patched copy for every check that runs a
-# bench. No flop is added, so the chains must be release 1.3's.
+# bench. No flop is added, so the chains must be release 1.3's: release 1.2's
+# with the STROBE register in its place.
 ECO3_VARS = FLOW_DIR=$(ECO3_FLOW) CHECK_DIR=$(ECO3_DIR)/checks EQUIV_DIR=$(ECO3_DIR)/equiv \
   RTL_FILES="$(ECO3_RTL_FILES)" BENCH_FILES=$(ECO3_SRC)/tb/smg_tb.sv DESIGN_JSON=$(ECO3_DESIGN) \
-  IR_DIR=build/signoff/$(TOP)_eco3/ir SCAN_SAME_AS=$(ECO2_FLOW)/final.v FLOW_RELEASE=1.4
+  IR_DIR=build/signoff/$(TOP)_eco3/ir SCAN_SAME_AS=$(SPARES_FLOW)/final.v \
+  SCAN_INSERT=eco/eco2/scan_insert.txt FLOW_RELEASE=1.4
 ECO3_CHECKS = $(CHECKS) check-flow-results check-equiv check-eco1-wrap check-eco3-floorplan check-eco3-scan-faults \
   check-eco3-close-netlist check-eco3-close-old check-eco3-mask-list check-eco3-mask-list-fault
 
@@ -94,22 +96,22 @@ check-eco3-floorplan:
 
 # SCAN FAULT RUN
 # check-scan must fail on a copy of the layout's netlist in which two
-# neighbours of one chain have swapped places.
+# neighbours of another chain have swapped places as well.
 ECO3_SCAN_FAULT_DIR = $(ECO3_DIR)/scan_fault
 
 check-eco3-scan-faults:
 	@mkdir -p $(ECO3_SCAN_FAULT_DIR)
 	@CHECK_DB=$(ECO3_FLOW)/final.odb CHECK_NETLIST=$(ECO3_SCAN_FAULT_DIR)/final.v $(PNR_RUN) scripts/write_netlist.tcl \
 	  > $(ECO3_SCAN_FAULT_DIR)/netlist.log 2>&1 || { echo "check-eco3-scan-faults: FAIL, no netlist"; exit 1; }
-	@$(PYTHON) eco/scan_doctor.py $(ECO3_SCAN_FAULT_DIR)/final.v $(ECO3_SCAN_FAULT_DIR)/swapped.v
+	@$(PYTHON) eco/scan_doctor.py $(ECO3_SCAN_FAULT_DIR)/final.v $(ECO3_SCAN_FAULT_DIR)/swapped.v --keep $$(tail -1 eco/eco2/scan_insert.txt)
 	@log=$(ECO3_SCAN_FAULT_DIR)/check.log; \
 	if $(PYTHON) scripts/check_scan.py $(ECO3_SCAN_FAULT_DIR)/swapped.v --work $(ECO3_SCAN_FAULT_DIR) \
-	    --same-as $(ECO2_FLOW)/final.v --sim true > $$log 2>&1; then \
+	    --same-as $(SPARES_FLOW)/final.v --insert eco/eco2/scan_insert.txt --sim true > $$log 2>&1; then \
 	  echo "check-eco3-scan-faults: FAIL, check-scan passed on the swapped copy"; exit 1; \
 	elif grep -Eq "^check-scan: FAIL, (2 chains differ|chain [0-9]+ is not that of)" $$log; then \
 	  echo "check-eco3-scan-faults: check-scan fails on the swapped copy"; cat $$log; \
 	else \
-	  echo "check-eco3-scan-faults: FAIL, check-scan did not report the change, see $$log"; exit 1; \
+	  echo "check-eco3-scan-faults: FAIL, check-scan did not report the second change, see $$log"; exit 1; \
 	fi
 
 # CLOSE RUN
