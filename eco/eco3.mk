@@ -118,12 +118,18 @@ check-eco3-scan-faults:
 # test=close of ECO 3's bench on ECO 3's RTL, on the ECO's gate netlist, and
 # on release 1.3's RTL and netlist, which ignore CLOSE: those runs must end in
 # BENCH FAIL, and the refused code write must be among the failures.
+# Sign-off allows twelve bench runs, so its test=banks run works the same case
+# after its own.
 ECO3_NETLIST ?= $(ECO3_FLOW)/final.v
 ECO3_OLD_NETLIST = $(ECO2_FLOW)/final.v
 ECO3_CHECK_DIR = $(ECO3_DIR)/checks
 ECO3_BENCH = $(ECO3_SRC)/tb/smg_tb.sv
 ECO3_CLK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 ECO3_CLOSE_RUN = --plusargs +test=close +period_ns=$(ECO3_CLK_PERIOD)
+# Release 1.3 keeps bank 1 busy through timeslot B, so the load of its next
+# code set is refused, and the run stops on the failures that follow from it.
+ECO3_OLD_LINES = (STATUS read [0-9a-f]{8}, bits 000000(08|10) cannot|STATUS\.BUSY[01] reads 1 .* expected 0|FLAGS read (00000001, bits 00000001 cannot|01, the run expected 00)|bank 1 read back|register [48]f read|timeslot C ran on table t03, expected t02)
+ECO3_OLD_NEEDS = bank 1 read back [0-9]+ of 33 words other than table t02
 ECO3_OLD_FAILURE = --fail-lines '$(ECO3_OLD_LINES)' --fail-needs '$(ECO3_OLD_NEEDS)'
 
 .PHONY: check-eco3-close-rtl check-eco3-close-rtl-old check-eco3-close-netlist check-eco3-close-old

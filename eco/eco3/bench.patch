@@ -1,5 +1,5 @@
 diff --git a/tb/smg_tb.sv b/tb/smg_tb.sv
-index 52234fa..6c4c191 100644
+index 52234fa..44b536e 100644
 --- a/tb/smg_tb.sv
 +++ b/tb/smg_tb.sv
 @@ -26,6 +26,7 @@ module smg_tb;
@@ -112,7 +112,7 @@ index 52234fa..6c4c191 100644
      end else if (address == ADDR_FLAGS) begin
        flags_unknown = (flags_unknown & ~value[6:0]) | (value[6:0] & window_flag_events);
        flags = flags & ~(value[6:0] & ~window_flag_events);
-@@ -2819,6 +2838,239 @@ module smg_tb;
+@@ -2819,6 +2838,249 @@ module smg_tb;
      final_checks();
    endtask
  
@@ -236,10 +236,20 @@ index 52234fa..6c4c191 100644
 +    expect_busy(old_bank, 1'b0, "after the late carrier-slot left");
 +  endtask
 +
++  // Sign-off allows twelve bench runs, so the banks run also works the close
++  // case from a fresh core reset.
++  task automatic close_after_reset();
++    drain();
++    core_reset_assert();
++    wait_cycles(8);
++    core_reset_release();
++    test_close();
++  endtask
++
 +  task automatic test_close();
 +    bit [31:0] value;
 +    int first;
-+    cycle_limit = 150000;
++    cycle_limit = cycle + 150000;
 +    read_id();
 +    note($sformatf("%0d lanes", lanes));
 +    check_status();
@@ -352,7 +362,19 @@ index 52234fa..6c4c191 100644
    // TEST: MEMORY BIST
    task automatic test_bist();
      bit [31:0] value;
-@@ -2913,6 +3165,7 @@ module smg_tb;
+@@ -2905,7 +3167,10 @@ module smg_tb;
+       "virus": test_virus();
+       "random": test_random();
+       "edges": test_edges();
+-      "banks": test_banks();
++      "banks": begin
++        test_banks();
++        close_after_reset();
++      end
+       "core_reset": test_core_reset();
+       "reg_reset": test_reg_reset();
+       "regs": test_regs();
+@@ -2913,6 +3178,7 @@ module smg_tb;
        "bist_start": test_bist_start();
        "slots": test_slots();
        "strobe_flag": test_strobe_flag();

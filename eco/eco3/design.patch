@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index f8638fc..e1bad17 100644
+index f8638fc..8ec81d3 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,30 +1,30 @@
@@ -66,13 +66,7 @@ index f8638fc..e1bad17 100644
      "inc": [],
      "data": ["tests/cases"],
      "seconds": 40,
-@@ -51,11 +51,12 @@
-       "+test=bist",
-       "+test=bist_start",
-       "+test=slots",
--      "+test=strobe_flag"
-+      "+test=strobe_flag",
-+      "+test=close"
+@@ -55,7 +55,7 @@
      ]
    },
    "spec": "doc/plan.rst",
