@@ -113,9 +113,9 @@ taken into the specification, and the test or run that covers it.
      - serious
      - Each carrier-slot carries its timeslot parity (``est_slot``) and takes
        the bank bound to it; the bank of the previous timeslot stays busy until
-       the new timeslot's first carrier-slot starts and its own carrier-slots
-       have left.
-     - ``test=banks``
+       the new timeslot's first carrier-slot starts or the host closes the
+       previous timeslot (row C1), and its own carrier-slots have left.
+     - ``test=banks``; ``test=close`` (a late carrier-slot before the close)
    * - S2
      - A committed bank waiting for its strobe, or the current bank while the
        pipeline is idle, could still be written.
@@ -354,3 +354,52 @@ work with once it is written down, so none needed a fix in ECO 2's patch.
      - The clock, reset and scan enable come from the nearest nets with
        room, and the stage fails on a net that would drive more than 8.
      - sign-off electrical on run 49
+
+Release 1.4: CONTROL.CLOSE by metal alone
+-----------------------------------------
+
+Release 1.4 adds CONTROL.CLOSE to release 1.3's layout with spare cells and
+metal alone (``eco/``, section "ECO 3"). Rows C1 to C3 come from working a
+timeslot without carrier-slots and the close's meetings through the
+interface and the RTL, and row C4 from the metal-only stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A timeslot with a code set committed for it but no carrier-slot keeps
+       the previous timeslot open up to the next strobe. With two banks
+       neither is free, every code write is refused, and the next timeslot
+       runs on an old code set.
+     - serious
+     - CONTROL.CLOSE closes the previous timeslot, which frees its bank once
+       no carrier-slot uses it. The host closes it once every carrier-slot
+       of that timeslot has started.
+     - ``test=close``; check-eco3-close-rtl-old and check-eco3-close-old
+       (release 1.3 fails the run)
+   * - C2
+     - A close in the cycle of a strobe would close the timeslot that the
+       strobe just ended, whose late carrier-slots may still come.
+     - serious
+     - The strobe acts first and the close does nothing.
+     - ``test=close`` (a close placed on a strobe's cycle)
+   * - C3
+     - A first beat tagged with the previous parity in the cycle of a close
+       could set FLAGS.TAG and lose its bank.
+     - minor
+     - The carrier-slot is judged before the close and keeps its bank busy
+       until it leaves.
+     - the model's unit tests
+   * - C4
+     - The spare group nearest the changed register (``spare_016``) has its
+       AOI21 on a tie net with Metal5 wire, so using it would change Metal5.
+     - minor
+     - The patch uses ``spare_014``, 50 to 75 um away, whose tie nets stay
+       on Metal4 and below.
+     - the metal-only stage's layer check; sign-off frozen on run 50

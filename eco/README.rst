@@ -246,3 +246,64 @@ committed mask list with the layouts', and ``check-eco2-mask-list-fault``
 shows the generator failing on release 1.1 against release 1.2, whose
 placed cells differ. ``check-spares`` is not run on release 1.3, since its
 rule that no spare output drives a net no longer holds.
+
+ECO 3: CONTROL.CLOSE by metal alone
+-----------------------------------
+
+ECO 3 adds CONTROL bit 2, CLOSE, which closes the timeslot before the
+current one (``doc/interface.rst``, section "Code banks"). In release 1.3
+that timeslot closed only when a carrier-slot of the current timeslot
+started, so after a timeslot without carrier-slots neither bank was free and
+the next code set could not be loaded. It makes release 1.4, and is made on
+release 1.3's layout with spare cells and metal alone, as ECO 2 was.
+
+===================== ======================================================
+file                  content
+===================== ======================================================
+``eco3/*.patch``      the change to ECO 2's patched copy: RTL, design
+                      description, model with its unit tests, and the bench
+                      with ``test=close``
+``eco3/patch.txt``    the gate-level patch
+``eco3/terms.txt``    the decode terms looked for in release 1.3's netlist
+``eco3.mk``           the make targets, named as ECO 2's with ``eco3``
+===================== ======================================================
+
+``make eco3-layout`` builds release 1.3's layout if it is not built, the
+patched synthesis, the ``eco3`` stage on release 1.3's database (the same
+scripts as ECO 2's stage) and the finish stage, into ``build/eco3/flow``.
+
+The patch
+~~~~~~~~~
+
+The RTL change is one term in the next state of ``current_started``, which
+now means that the previous timeslot is closed: ``close & ~strobe_pin``,
+where ``close`` is a write of CONTROL with bit 2 set. The register keeps its
+name, so the layout's netlist and the patched RTL still pair by name.
+
+================ =================================== ======================
+term             found in release 1.3                taken
+================ =================================== ======================
+write_now        ``_014199_``, complement            ``_014198_``
+                 ``_014198_``
+CONTROL address  ``_029593_``                        ``_029593_``
+wdata[2]         the register and 17 copies          ``net55846``
+strobe_pin       the register's net, complement      ``_003401_``
+                 ``_003401_``
+write of CONTROL none                                built
+================ =================================== ======================
+
+``_014199_`` has Metal5 wire, so the complement is taken. Four cells of
+``spare_014``, 50 to 75 um from the register, make the change: a NAND2 and a
+NOR2 decode the close, and an AOI21 and an inverter OR it into the old next
+state ``_030017_``, which now feeds the AOI21 in place of the register's D
+pin. The nearer group ``spare_016`` has its AOI21 on a tie net with Metal5
+wire, and the stage refused it.
+
+Checks
+~~~~~~
+
+``check-eco3-close-rtl`` runs ``test=close`` on the patched RTL and
+``check-eco3-close-netlist`` on the layout's netlist. ``check-eco3-close-rtl-old``
+and ``check-eco3-close-old`` pass only when the same run fails on release
+1.3's RTL and netlist, on the refused code write. ``check-scan`` holds the
+chains to release 1.2's with ECO 2's insertion, since ECO 3 adds no flop.
