@@ -66,15 +66,16 @@ views-sdc: views-inputs
 # them. Not a landing step: the flow alone takes half an hour. Each release's
 # database is built in turn, since each starts from the one before it
 # (release 1.0 from the RTL, 1.1 by the ECO in eco/eco.mk, 1.2 with the spares
-# in spares/spares.mk, 1.3 by metal alone in eco/eco2.mk). Only the releases
-# named in RELEASES are then judged: the newest by default, "1.0 1.1 1.2 1.3"
-# for all of them.
-RELEASES ?= 1.3
-RELEASE_BUILD_STEPS = flow eco1-layout spares-layout eco2-layout
+# in spares/spares.mk, 1.3 and 1.4 by metal alone in eco/eco2.mk and
+# eco/eco3.mk). Only the releases named in RELEASES are then judged: the
+# newest by default, "1.0 1.1 1.2 1.3 1.4" for all of them.
+RELEASES ?= 1.4
+RELEASE_BUILD_STEPS = flow eco1-layout spares-layout eco2-layout eco3-layout
 RELEASE_STEPS_1.0 = views signoff-run checks check-floorplan check-flow-results check-equiv
 RELEASE_STEPS_1.1 = eco1-views eco1-signoff-run eco1-checks
 RELEASE_STEPS_1.2 = spares-views spares-signoff-run spares-checks
 RELEASE_STEPS_1.3 = eco2-views eco2-signoff-run eco2-checks
+RELEASE_STEPS_1.4 = eco3-views eco3-signoff-run eco3-checks
 SIGNOFF_STEPS = $(RELEASE_BUILD_STEPS) $(foreach release,$(RELEASES),$(RELEASE_STEPS_$(release)))
 
 .PHONY: signoff signoff-run
@@ -92,7 +93,7 @@ signoff-run:
 
 signoff:
 	@for release in $(RELEASES); do \
-	  case " 1.0 1.1 1.2 1.3 " in *" $$release "*) ;; *) echo "signoff: FAIL, no release $$release"; exit 1;; esac; \
+	  case " 1.0 1.1 1.2 1.3 1.4 " in *" $$release "*) ;; *) echo "signoff: FAIL, no release $$release"; exit 1;; esac; \
 	done
 	@passed=0; failed=0; missed=""; \
 	for step in $(SIGNOFF_STEPS); do \
