@@ -10,7 +10,8 @@
 CI_STEPS = model-test cases-check signoff-function flow check-floorplan early check-scan check-reset-x \
   check-recurrence check-assertions check-mutant-tests check-skew check-ir-bist check-ir-shift check-flow-results \
   check-flow-results-fault check-equiv eco1-model-test eco1-function check-eco1-wrap-rtl eco2-model-test eco2-function \
-  check-eco2-strobe-rtl eco3-model-test eco3-function check-eco3-close-rtl check-eco3-close-rtl-old
+  check-eco2-strobe-rtl eco3-model-test eco3-function check-eco3-close-rtl check-eco3-close-rtl-old \
+  check-eco3-close-lanes5 check-eco3-close-lanes5-old
 
 .PHONY: ci signoff-function
 

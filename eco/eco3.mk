@@ -132,7 +132,8 @@ ECO3_OLD_LINES = (STATUS read [0-9a-f]{8}, bits 000000(08|10) cannot|STATUS\.BUS
 ECO3_OLD_NEEDS = bank 1 read back [0-9]+ of 33 words other than table t02
 ECO3_OLD_FAILURE = --fail-lines '$(ECO3_OLD_LINES)' --fail-needs '$(ECO3_OLD_NEEDS)'
 
-.PHONY: check-eco3-close-rtl check-eco3-close-rtl-old check-eco3-close-netlist check-eco3-close-old
+.PHONY: check-eco3-close-rtl check-eco3-close-rtl-old check-eco3-close-netlist check-eco3-close-old check-eco3-close-lanes5 \
+  check-eco3-close-lanes5-old
 
 check-eco3-close-rtl: eco3-src
 	@mkdir -p $(ECO3_CHECK_DIR)
@@ -145,6 +146,23 @@ check-eco3-close-rtl-old: eco3-src eco2-src
 	@printf '%s\n' $(CELL_MODELS) $(ECO2_RTL_FILES) $(ECO3_BENCH) > $(ECO3_CHECK_DIR)/close_rtl_old.f
 	@$(PYTHON) eco/bench_run.py "check-eco3-close-rtl-old" $(ECO3_CHECK_DIR)/close_rtl_old.log \
 	  --sim '$(call SIM_CELL_RUN,$(ECO3_CHECK_DIR)/close_rtl_old.f,smg_tb)' $(ECO3_CLOSE_RUN) $(ECO3_OLD_FAILURE)
+
+# The same two runs with the block built at five lanes.
+ECO3_LANES_TOP = tests/lanes/lanes_five_tb.sv
+
+check-eco3-close-lanes5: eco3-src
+	@mkdir -p $(ECO3_CHECK_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(ECO3_RTL_FILES) $(ECO3_BENCH) $(ECO3_LANES_TOP) > $(ECO3_CHECK_DIR)/close_lanes5.f
+	@$(PYTHON) eco/bench_run.py "check-eco3-close-lanes5" $(ECO3_CHECK_DIR)/close_lanes5.log \
+	  --sim '$(call SIM_CELL_RUN,$(ECO3_CHECK_DIR)/close_lanes5.f,lanes_five_tb)' $(ECO3_CLOSE_RUN)
+	@grep -q "\] 5 lanes$$" $(ECO3_CHECK_DIR)/close_lanes5.log || { echo "check-eco3-close-lanes5: FAIL, the run did not report 5 lanes"; exit 1; }
+
+check-eco3-close-lanes5-old: eco3-src eco2-src
+	@mkdir -p $(ECO3_CHECK_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(ECO2_RTL_FILES) $(ECO3_BENCH) $(ECO3_LANES_TOP) > $(ECO3_CHECK_DIR)/close_lanes5_old.f
+	@$(PYTHON) eco/bench_run.py "check-eco3-close-lanes5-old" $(ECO3_CHECK_DIR)/close_lanes5_old.log \
+	  --sim '$(call SIM_CELL_RUN,$(ECO3_CHECK_DIR)/close_lanes5_old.f,lanes_five_tb)' $(ECO3_CLOSE_RUN) $(ECO3_OLD_FAILURE)
+	@grep -q "\] 5 lanes$$" $(ECO3_CHECK_DIR)/close_lanes5_old.log || { echo "check-eco3-close-lanes5-old: FAIL, the run did not report 5 lanes"; exit 1; }
 
 check-eco3-close-netlist: eco3-src
 	@mkdir -p $(ECO3_CHECK_DIR)
