@@ -216,8 +216,10 @@ check-eco3-mask-list:
 check-eco3-mask-list-fault: check-eco2-mask-list-fault
 
 # PICTURE OF THE PATCH
+# From spare_014 (x 300 to 345 um, y 930 to 965 um) to the code bank's
+# register and the decode nets' drivers north-east of it.
 ECO3_PICTURE = runs/images/eco3-patch-region.png
-ECO3_PICTURE_AREA ?= 0 0 500 500
+ECO3_PICTURE_AREA = 280 900 420 1040
 
 .PHONY: eco3-picture eco3-spares-left
 
