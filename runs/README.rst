@@ -83,6 +83,7 @@ run 46 ECO 1    spares     -0.006    -0.008   0.130    n/a              0     4.
 run 47 ECO 2    metal      -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
 run 48 ECO 2    metal      -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
 run 49 ECO 2    metal      -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
+run 50 ECO 3    metal      -0.006    -0.008   0.130    n/a              0     4.31 mm2, 73%
 ====== ======== ========== ========= ======== ======== ================ ===== ================
 
 Run 14's ECO figures come from the flow's quick extraction; from run 19 on,
@@ -258,6 +259,10 @@ stage, with every cell and fill of run 46 in place (``eco-02-strobe-flag.rst``).
 Run 47 put the change beside the register file and lengthened a chain that
 was already the longest, and run 48 left two nets one load over the fanout
 limit. Run 49 is release 1.3.
+
+Run 50 is ECO 3 (CONTROL.CLOSE by metal alone) on run 49's database, made
+in the working tree, with every cell and fill of run 49 in place
+(``eco-03-close.rst``). It is release 1.4.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 09 for release 1.0, of sign-off 11 for ECO 1, and of the spared
