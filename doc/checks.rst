@@ -495,7 +495,8 @@ check.
 
 ``FLOW_RELEASE`` names the release of the layout. It is 1.0 by default for
 ``build/flow`` and empty for any other folder, which fails. The variable
-sets of ECO 1, the spared layout and ECO 2 give 1.1, 1.2 and 1.3.
+sets of ECO 1, the spared layout, ECO 2 and ECO 3 give 1.1, 1.2, 1.3 and
+1.4.
 
 Router markers and antenna violations are listed by their sign-off keys
 (``sepik_smg:routing``, ``sepik_smg:antenna``), slack only by figure. The
@@ -528,7 +529,10 @@ release run    func setup func hold shift setup shift hold bist setup bist hold
 1.1     42     -0.005     +0.130    +16.376     +0.130     -0.005     +0.130
 1.2     46     -0.006     +0.130    +16.373     +0.130     -0.006     +0.130
 1.3     49     -0.006     +0.130    +16.373     +0.130     -0.006     +0.130
+1.4     50     -0.006     +0.130    +16.373     +0.130     -0.006     +0.130
 ======= ====== ========== ========= =========== ========== ========== =========
+
+Release 1.4's row is run 50's (``runs/eco-03-close.rst``).
 
 On the fault case the check reported ``func setup -0.850 ns
 (final_summary.txt): NOT LISTED, worse than the listed -0.008 ns`` and
@@ -575,3 +579,36 @@ with 16 errors, 7 of them on FLAGS.STROBE. The mask list failed on release
 1.1 against 1.2 with 7,731 placements only in the old stream and 7,243 only
 in the new. ``check-spares`` is not run on release 1.3: 11 spare outputs now
 drive nets, which its rule forbids.
+
+Release 1.4
+-----------
+
+``make eco3-checks`` runs the checks above on release 1.4's layout
+(``build/eco3/flow``) with ECO 3's patched copy of the RTL and bench.
+check-scan holds the chains to release 1.2's with ECO 2's insertion, as for
+release 1.3, since ECO 3 adds no flop, and check-eco3-scan-faults,
+check-eco3-mask-list and check-eco3-floorplan are ECO 2's checks on the new
+layout. Its own runs of ``test=close``:
+
+=========================== ==================================================
+check                       what it does
+=========================== ==================================================
+check-eco3-close-rtl        on ECO 3's RTL, must end BENCH PASS
+check-eco3-close-netlist    on the layout's netlist, must end BENCH PASS
+check-eco3-close-lanes5     on ECO 3's RTL at five lanes
+                            (``tests/lanes/lanes_five_tb.sv``), must end
+                            BENCH PASS and report 5 lanes
+check-eco3-close-rtl-old    on release 1.3's RTL, must end BENCH FAIL with the
+                            read-back of bank 1 among the failures, and every
+                            failure one that follows from the refused load
+check-eco3-close-old        the same on release 1.3's netlist
+check-eco3-close-lanes5-old the same on release 1.3's RTL at five lanes
+=========================== ==================================================
+
+On run 50 in the working tree, eco3-checks passed 17 of 18, and
+check-ir-regions, which had run before sign-off 17 wrote its IR files,
+passed when run again after them (worst 0.778%). check-scan passed with
+release 1.3's figures and failed on the swapped copy as for release 1.3.
+The close run passed on ECO 3's RTL and netlist, at two and five lanes, and
+failed on release 1.3's RTL and netlist with 21 errors, the first on the
+read-back of bank 1.
