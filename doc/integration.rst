@@ -34,6 +34,15 @@ used spares drive nets from release 1.3 on, so the linter waiver above must
 leave them out: ``spare_004_mux2_1``, ``spare_005_buf_2`` and nine cells of
 ``spare_015``.
 
+Release 1.4 is release 1.3 changed in metal alone in the same way: four
+cells of ``spare_014`` add CONTROL.CLOSE (``eco/README.rst``, section "ECO
+3"). ``make eco3-views`` writes its views into ``build/eco3/flow/views``,
+and against release 1.3 only the masks that ``doc/masks_release_1_4.txt``
+lists change, again Metal1 to Metal4 and Via1 to Via3. The linter waiver
+must also leave out ``spare_014_nand2_3``, ``spare_014_nor2_2``,
+``spare_014_aoi21_1`` and ``spare_014_inv_3``. The scan chains are release
+1.3's.
+
 Placement and pins
 ------------------
 
@@ -202,6 +211,13 @@ writes bank 1 (CODE, WINDOW, COUNT) and then CONTROL.COMMIT, and the next
 ``slot_strobe`` binds bank 1 to the new parity. The estimate source tags
 every carrier-slot with the parity of its timeslot, which is the block's
 parity after that timeslot's strobe.
+
+For each later code set the host writes the bank that STATUS shows free and
+commits it before the strobe of the timeslot that needs it. From release 1.4
+the host also writes CONTROL.CLOSE once every carrier-slot of the previous
+timeslot has started (SLOTS counts those that have finished). Without the
+close, a timeslot without carrier-slots keeps the previous timeslot's bank
+busy up to the next strobe, and the code set after it cannot be loaded.
 
 Memory BIST
 -----------
