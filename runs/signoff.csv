@@ -53,6 +53,24 @@ sepik_smg_eco2,slot_lane_cycles,33574
 sepik_smg_eco2,synth_cells,111536
 sepik_smg_eco2,timed_endpoints,128087
 sepik_smg_eco2,wire_length_um,1.0786e+07
+sepik_smg_eco3,bench_lanes,2
+sepik_smg_eco3,bench_overlap_end_ns,232147
+sepik_smg_eco3,bench_overlap_start_ns,176786
+sepik_smg_eco3,bench_slot_cycles,16787
+sepik_smg_eco3,cell_area_um2,2.40253e+06
+sepik_smg_eco3,core_area_um2,5.92571e+06
+sepik_smg_eco3,die_area_um2,6.04157e+06
+sepik_smg_eco3,excepted_endpoints,468
+sepik_smg_eco3,exceptions,11
+sepik_smg_eco3,hold_slack_ns,0.127612
+sepik_smg_eco3,max_delays_ns,71.51
+sepik_smg_eco3,period_ns,6.51
+sepik_smg_eco3,power_mw,243.834
+sepik_smg_eco3,setup_slack_ns,0.031169
+sepik_smg_eco3,slot_lane_cycles,33574
+sepik_smg_eco3,synth_cells,111261
+sepik_smg_eco3,timed_endpoints,128087
+sepik_smg_eco3,wire_length_um,1.07865e+07
 sepik_smg_spares,bench_lanes,2
 sepik_smg_spares,bench_overlap_end_ns,232147
 sepik_smg_spares,bench_overlap_start_ns,176786
