@@ -209,7 +209,7 @@ Whole sign-off runs
 - ``eco-02-strobe-flag.rst``: ECO 2, FLAGS.STROBE from release 1.2's spare
   cells by metal alone (runs 47 to 49): the patch, the nets found and
   built, the layers that differ, timing at the change and what failed.
-- ``releases.rst``: the figures of releases 1.0 to 1.2 as the README gave
+- ``releases.rst``: the figures of releases 1.0 to 1.3 as the README gave
   them while each was the newest.
 - ``signoff-14-release-1-3.rst``: ``signoff run signoff/sepik_smg_eco2.toml
   --record`` on run 49; SIGNOFF PASS with the kit's extra DRC rules, and
@@ -221,6 +221,12 @@ Whole sign-off runs
 - ``signoff-16-release-1-3.rst``: ``make signoff`` from a clean checkout of
   2189f49; the same four layouts, release 1.3 SIGNOFF PASS under
   ``--release`` and 18 of 18 own checks. Release 1.3.
+- ``eco-03-close.rst``: ECO 3, CONTROL.CLOSE from release 1.3's spare cells
+  by metal alone (run 50): the case, the patch, the layout stage, timing at
+  the change and what failed.
+- ``signoff-17-release-1-4.rst``: ``signoff run signoff/sepik_smg_eco3.toml
+  --record`` on run 50; SIGNOFF PASS with the kit's extra DRC rules, the own
+  checks of release 1.4, and release 1.3's figures beside release 1.4's.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27
@@ -267,5 +273,5 @@ in the working tree, with every cell and fill of run 49 in place
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of sign-off 09 for release 1.0, of sign-off 11 for ECO 1, and of the spared
 layout (run 46) from ``signoff run signoff/sepik_smg_spares.toml --record``
-without DRC, which sign-off 12 then compared with, and of release 1.3 (run
-49) from sign-off 14.
+without DRC, which sign-off 12 then compared with, of release 1.3 (run
+49) from sign-off 14, and of release 1.4 (run 50) from sign-off 17.

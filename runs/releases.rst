@@ -1,9 +1,9 @@
-Releases 1.0 to 1.2
+Releases 1.0 to 1.3
 ===================
 
-These are the figures of the first three releases as the README gave them
-while each was the newest, moved here when release 1.3 took its place.
-Release 1.3's figures are in the README.
+These are the figures of the first four releases as the README gave them
+while each was the newest, moved here when the next took its place.
+Release 1.4's figures are in the README.
 
 **Status.** Three releases stand on the same layout. Tags are not carried
 by the landed repository, so each release names its commit.
@@ -343,3 +343,121 @@ Targets not listed are unchanged.
      - clean
      - clean
      - clean (sign-off 12)
+
+Release 1.3
+-----------
+
+Release 1.3 (commit 2189f49) adds FLAGS.STROBE to release 1.2's layout by
+metal alone (layout run 49). These are its figures as the README gave them
+while it was the newest. "Sign-off 14" is ``signoff run
+signoff/sepik_smg_eco2.toml --record`` on run 49, and sign-offs 15 and 16
+are ``make signoff`` from clean checkouts, which rebuilt run 49 byte for
+byte (``runs/signoff-14-release-1-3.rst`` to ``signoff-16``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.3
+     - run
+   * - core clock, setup, slow
+     - 6.51 ns, slack >= 0
+     - +0.031 ns in func and bist
+     - sign-off 14
+   * - setup, typical and fast
+     - slack >= 0
+     - +1.437 ns, +1.914 ns
+     - sign-off 14
+   * - hold, slow, typical and fast
+     - >= 0 with 50 ps uncertainty
+     - +0.312, +0.221, +0.128 ns (worst of the three modes)
+     - sign-off 14
+   * - shift mode, 40 ns
+     - slack >= 0
+     - +16.39 ns setup, +0.128 ns hold at fast
+     - sign-off 14
+   * - port budgets
+     - 2.6 / 2.9 / 3.5 / 10 ns
+     - met; port registers within 0.087 ns of the mean clock arrival on clk (limit 0.5)
+     - sign-off 14
+   * - skew, clk domain
+     - within 0.6 ns
+     - 0.588 ns at slow with the macro clock pins, 0.427 typical, 0.326 fast
+     - check-skew on run 49
+   * - whitening recurrence
+     - 8 cycles at most
+     - 7 cycles
+     - check-recurrence
+   * - throughput
+     - slot_cycles x lanes <= 36,000
+     - 16,787 x 2 = 33,574
+     - sign-off 14 bench
+   * - cells
+     - about 110,000
+     - 103,168 logic cells in the final netlist by sign-off's count (111,536 synthesized)
+     - sign-off 14
+   * - die and outline
+     - 3:2, die area at most 6,041,600 um2
+     - 3004.32 x 2010.96 um, 6.04 mm2
+     - check-eco2-floorplan, sign-off 14
+   * - utilization
+     - 62% at the floorplan
+     - 62.0%, 72.7% routed
+     - check-eco2-floorplan, sign-off 14
+   * - static IR drop
+     - 1.6% at 1.0 x virus (2% at 1.25 x)
+     - VDD 0.778%, VSS 0.691% (243.83 mW virus, typical), so 0.973% at 1.25 x
+     - sign-off 14 ir and check-ir-regions
+   * - IR under memory BIST
+     - 1.6%
+     - VDD 1.043%, VSS 0.992% at slow
+     - check-ir-bist on run 49
+   * - IR under scan shift
+     - 1.6% (2% at 1.25 x)
+     - VDD 0.453%, VSS 0.477% at slow (0.596% at 1.25 x)
+     - check-ir-shift on run 49
+   * - memory BIST on the final netlist
+     - passes
+     - passes (bench run test=bist under gate simulation)
+     - sign-off 14 gatesim
+   * - FLAGS.STROBE
+     - set by a strobe during memory BIST, as ``doc/interface.rst`` defines it
+     - ``test=strobe_flag`` passes on the RTL and the final netlist and fails on release 1.2's netlist
+     - sign-off 14 bench; check-eco2-strobe-netlist and -old
+   * - scan
+     - 16 chains, 15 on clk, balanced
+     - 16 chains of 123 to 1,255 flops (18,938 in all), release 1.2's but for the STROBE register in chain 8; every chain shifts clean
+     - check-scan on run 49
+   * - reset to known outputs
+     - no X on control outputs
+     - passes on the RTL and the routed netlist
+     - check-reset-x on run 49
+   * - testbench, coverage, mutants
+     - all pass; 90%; 85% and 70%
+     - 16 of 16; lines 98.9%, branches 98.0%; mutants 90% and 90%
+     - sign-off 14
+   * - equivalence
+     - proved
+     - equiv and rtl pass against ECO 2's synthesis and RTL (rtl with a note: about 1,016 compare points rest on random cycles); the final netlist also proved by check-equiv
+     - sign-off 14; check-equiv on run 49
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 DRC markers with the kit's extra rules (SRAMs as black boxes, density not checked), LVS clean
+     - sign-off 14
+   * - electrical, antenna
+     - within Liberty's and the SDC's limits
+     - pass
+     - sign-off 14
+   * - metal-only change
+     - nothing added, removed, resized or moved; only metal and via layers
+     - 0 cells added, removed, resized or moved, 38 nets routed again (at most 38); frozen 14 of 14; Metal1 to Metal4 and Via1 to Via3 differ
+     - sign-off 14; ``doc/masks_release_1_3.txt``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks pass, 4 not applicable
+     - sign-off 14
+   * - release bars
+     - SIGNOFF PASS under ``--release``
+     - SIGNOFF PASS, 30 checks pass, 4 not applicable; record within 2% of sign-off 14
+     - sign-off 16 (and 15)
