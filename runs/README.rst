@@ -227,6 +227,8 @@ Whole sign-off runs
 - ``signoff-17-release-1-4.rst``: ``signoff run signoff/sepik_smg_eco3.toml
   --record`` on run 50; SIGNOFF PASS with the kit's extra DRC rules, the own
   checks of release 1.4, and release 1.3's figures beside release 1.4's.
+- ``signoff-18-release-1-4.rst``: ``--release`` on run 50 in the working
+  tree; SIGNOFF PASS with the record within sign-off 17's bars. Release 1.4.
 
 Run 21 is run 20 made again on a new machine. Run 25 stopped in the ECO,
 whose extraction refused 26 shorts. Run 26 is ``make flow`` at d407488. Run 27

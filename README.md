@@ -17,8 +17,11 @@ metal alone, with 4 of its spare cells (`eco/README.rst`, section "ECO 3",
 and `runs/eco-03-close.rst`). Sign-off 17, the whole sign-off of release
 1.4 on layout run 50 with the kit's extra DRC rules, ended SIGNOFF PASS
 (`runs/signoff-17-release-1-4.rst`), and the own checks of release 1.4
-passed on the same layout. `make signoff` from a clean checkout has not yet
-been run on release 1.4, so its `--release` bars are not judged. The RTL is
+passed on the same layout. Sign-off 18, `--release` on the same layout,
+ended SIGNOFF PASS with its record within the bars
+(`runs/signoff-18-release-1-4.rst`). `make signoff` from a clean checkout
+has not yet been run on release 1.4. Release 1.4 is commit 94b8f77, and the
+commits after it add only records. The RTL is
 frozen at commit 51c2862 (release 1.0), and every change since is an ECO on
 its routed database.
 
@@ -58,7 +61,7 @@ are in `runs/releases.rst`.
 | electrical, antenna | within Liberty's and the SDC's limits | pass | sign-off 17 |
 | metal-only change | nothing added, removed, resized or moved; only metal and via layers | 0 cells added, removed, resized or moved, 17 nets routed again (at most 17); frozen 13 of 13; Metal1 to Metal4 and Via1 to Via3 differ | sign-off 17; `doc/masks_release_1_4.txt` |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable | sign-off 17 |
-| release bars | SIGNOFF PASS under `--release` | not yet run on release 1.4 | |
+| release bars | SIGNOFF PASS under `--release` | SIGNOFF PASS, 31 checks pass, 3 not applicable; record 20 of 20 within the bars of sign-off 17 | sign-off 18 |
 
 ## Releases
 
@@ -71,7 +74,7 @@ commit. Every release is built from the one before it by `make signoff`.
 | 1.1 | SLOTS register, an ECO on 1.0's routed database (`eco/README.rst`) | 8307c06 | 42 | 11, 12, 13 | SIGNOFF PASS under `--release` |
 | 1.2 | 84 groups of spare cells on 1.1's database (`spares/README.rst`) | 57660db | 46 | 12, 13 | SIGNOFF PASS under `--release` |
 | 1.3 | FLAGS.STROBE by metal alone on 1.2's spare cells (`eco/README.rst`, `runs/eco-02-strobe-flag.rst`) | 2189f49 | 49 | 14, 15, 16 | SIGNOFF PASS under `--release` |
-| 1.4 | CONTROL.CLOSE by metal alone on 1.3's spare cells (`eco/README.rst`, `runs/eco-03-close.rst`) | 94b8f77 | 50 | 17 | SIGNOFF PASS; `--release` not yet run |
+| 1.4 | CONTROL.CLOSE by metal alone on 1.3's spare cells (`eco/README.rst`, `runs/eco-03-close.rst`) | 94b8f77 | 50 | 17, 18 | SIGNOFF PASS under `--release` |
 
 Release 1.4 changes Metal1 to Metal4 and Via1 to Via3 of release 1.3 and
 nothing else (`doc/masks_release_1_4.txt`), as release 1.3 did of release
@@ -109,8 +112,10 @@ nothing else (`doc/masks_release_1_4.txt`), as release 1.3 did of release
   found nothing. The wells table logs 1,552 NW.b1 markers inside the eight
   back-to-back store macros, whose cause in the kit's macro layouts was not
   traced (`runs/signoff-17-release-1-4.rst`).
-- `make signoff` from a clean checkout has not been run on release 1.4, so
-  its `--release` bars and the byte-for-byte rebuild are not judged.
+- `make signoff` from a clean checkout has not been run on release 1.4. Its
+  `--release` bars passed on the layout built in the working tree
+  (sign-off 18), and the rebuild of run 50 from a clean checkout is not yet
+  shown.
 - CLOSE relies on the host. A host that never closes sees release 1.3's
   behaviour, and one that closes before every carrier-slot of the previous
   timeslot has started makes a late carrier-slot set FLAGS.TAG and run on a
