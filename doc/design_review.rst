@@ -395,7 +395,8 @@ interface and the RTL, and row C4 from the metal-only stage.
      - minor
      - The carrier-slot is judged before the close and keeps its bank busy
        until it leaves.
-     - the model's unit tests
+     - ``test=close`` (a first beat placed against a close); the model's
+       unit tests
    * - C4
      - The spare group nearest the changed register (``spare_016``) has its
        AOI21 on a tie net with Metal5 wire, so using it would change Metal5.
